@@ -1,0 +1,236 @@
+Scatter-correction engine: interface
+====================================
+
+This is what the block shows at its ports and in its registers. The function
+behind it (binning, rings, blend, correction and frame flow) is given in
+*Scatter-correction engine: specification*.
+
+Ports
+-----
+
+Every data port uses valid/ready: a transfer takes place at a rising edge of
+its clock where both are high. A sender keeps valid and data stable until the
+transfer. All ports but the ring and test ports belong to ``clk``.
+
+=================== ===== ====== =============================================
+Port                Dir   Width  Function
+=================== ===== ====== =============================================
+clk                 in    1      core clock, 1.152 GHz
+rst_n               in    1      core reset, active low, asynchronous assert
+ring_clk            in    1      ring clock, 100 MHz, asynchronous to clk
+ring_rst_n          in    1      ring reset, active low, asynchronous assert
+west_valid          in    1      first-pass pixel valid
+west_data           in    24     I in 11..0, Q in 23..12
+west_sof            in    1      first pixel of a frame
+west_eol            in    1      last pixel of a line
+west_ready          out   1      high whenever the core is out of reset
+north_valid         in    1      correction-pass transfer valid
+north_data          in    48     pixel 2t in 23..0, pixel 2t+1 in 47..24
+north_ready         out   1      see Frame flow in the specification
+east_valid          out   1      corrected transfer valid
+east_data           out   48     same packing as north_data
+east_ready          in    1      east sink ready
+ring_in_valid       in    1      ring byte from the previous node
+ring_in_data        in    8      ring byte
+ring_out_valid      out   1      ring byte to the next node
+ring_out_data       out   8      ring byte
+scan_en             in    1      scan shift enable
+test_mode           in    1      test mode: clock gates open, macros off
+scan_in             in    8      scan chain inputs
+scan_out            out   8      scan chain outputs
+=================== ===== ====== =============================================
+
+The east stream carries the north frames' transfers in the order received,
+one east transfer for each north transfer. The block may hold
+``north_ready`` low at any time, and holds it low while ``east_ready`` stops
+the output. ``west_ready``, ``north_ready`` and ``east_valid`` are low while the
+core is in reset, and ``ring_out_valid`` is low while the ring is in reset.
+
+Register ring
+-------------
+
+Nodes of the register ring are chained through ``ring_in`` and ``ring_out``.
+The ring carries no back-pressure: a node takes a byte in every
+``ring_clk`` cycle in which ``ring_in_valid`` is high. Every packet has eight
+bytes, sent first to last, and may have idle cycles between its bytes.
+
+====== ================ ======================================================
+Byte   Request          Response
+====== ================ ======================================================
+0      hop count        0xFF
+1      command          status
+2      address 15..8    address 15..8, as requested
+3      address 7..0     address 7..0
+4..7   data 31..0       read data, or the written data for a write,
+       (MSB first)      or 0 where a read was not done
+====== ================ ======================================================
+
+A packet whose hop count is 0 is addressed to this node, which consumes it
+and answers with a response. A packet with a hop count from 1 to 0xFE is
+forwarded with the count decreased by one, and a packet with 0xFF (a
+response of a node further up) is forwarded unchanged. A forwarded byte
+leaves one ``ring_clk`` cycle after it arrived, so idle cycles are kept.
+
+The node sends its response as eight consecutive bytes, starting only in a
+cycle in which it is not forwarding a packet. The host must keep at most one
+request on the ring at a time and wait for its response: bytes that arrive
+while the node sends a response are lost, and a request to this node that
+arrives before the previous one has been answered is dropped without a
+response.
+
+======== ================= ===================================================
+Command  Name              Access
+======== ================= ===================================================
+0x01     REG_WRITE         write a register
+0x02     REG_READ          read a register
+0x03     MEM_WRITE         write one 32-bit slice through the access window
+0x04     MEM_READ          read one 32-bit slice through the access window
+======== ================= ===================================================
+
+======== ================= ===================================================
+Status   Name              Meaning
+======== ================= ===================================================
+0x00     OK                done
+0x01     BUSY              the unit that owns the memory is busy; no effect
+0x02     BAD_ADDRESS       no such register, macro, word or slice, or a
+                           write to a read-only register; no effect
+0x03     BAD_COMMAND       unknown command; no effect
+0x04     IN_RESET          the core was in reset when the request arrived;
+                           no effect
+0x05     ABORTED           the core was reset during the access; its effect
+                           is unknown
+0x06     REFUSED           a command or value that the state refuses;
+                           no effect
+======== ================= ===================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at addresses 0x0000 to 0x000B. Fields not listed
+read as 0 and ignore writes. Every register resets to 0 with the core,
+except ``ID``.
+
+======= ============ ====== ==================================================
+Address Name         Access Fields
+======= ============ ====== ==================================================
+0x0000  ID           RO     0x5CE0_0000 + LANES
+0x0001  CTRL         RW     0 ENABLE, 1 BYPASS, 2 NORTH_EN
+0x0002  WALK_START   RW     7..0 first estimate word of the walk, 0..239
+0x0003  STATUS       RO     see below
+0x0004  COMMAND      WO     1..0 operation, 4 buffer; reads as 0
+0x0005  DROP_COUNT   RO     15..0 first-pass frames discarded, saturating
+0x0006  ERROR_COUNT  RO     15..0 malformed first-pass frames, saturating
+0x0007  SEQUENCE     RO     15..0 next west sequence number, 31..16 next north
+                            sequence number
+0x0008  PAIR_COUNT   RO     pairs completed since reset, wrapping
+0x0009  PAIR_STAMP   RO     ``CYCLE`` at the last pair completed
+0x000A  CYCLE        RO     clk cycles since reset, wrapping
+0x000B  FRAME_COUNT  RO     frames computed since reset, wrapping
+======= ============ ====== ==================================================
+
+A write of a value above 239 to ``WALK_START`` is refused. ``STATUS`` holds
+the buffer states (source 0: free, 1: filling, 2: full, 3: computing;
+estimate 0: free, 1: computing, 2: complete, 3: correcting) and the busy
+flags:
+
+===== ==============================================
+Bits  Field
+===== ==============================================
+1..0  source buffer S0 state
+3..2  source buffer S1 state
+5..4  estimate buffer E0 state
+7..6  estimate buffer E1 state
+8     binning is receiving a first-pass frame
+9     engine busy (from frame start to its last estimate word)
+10    a north frame is in progress
+===== ==============================================
+
+``COMMAND`` operations, answered OK when granted and REFUSED otherwise:
+
+== ================ ========================================================
+Op Name             Granted when
+== ================ ========================================================
+1  SKIP             the next north frame has started on the west side, no
+                    transfer of it has been taken, and its estimate, if it
+                    has one, is complete; the estimate is freed and the
+                    north sequence number advances
+2  COMMIT_SOURCE    source buffer (bit 4) is free and binning is idle; it
+                    becomes full with the next west sequence number
+3  COMMIT_ESTIMATE  estimate buffer (bit 4) is free; it becomes complete
+                    with the next west sequence number
+== ================ ========================================================
+
+Operation 0 is refused. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
+the engine's pair rate: read both twice, some pairs apart, and divide the
+stamp difference by the count difference.
+
+Access window
+-------------
+
+``MEM_WRITE`` and ``MEM_READ`` take the address as macro (15..11), word
+(10..3) and slice (2..0). A slice is 32 bits: slice k is bits 32k+31 .. 32k of
+the word.
+
+===== ==================== ======= ====== ====================================
+Macro Store                Words   Slices Access allowed when
+===== ==================== ======= ====== ====================================
+0, 1  source S0, halves    256     8      S0 free and binning idle
+2, 3  source S1, halves    256     8      S1 free and binning idle
+4, 5  estimate E0, rows    256     8      E0 free or complete, engine idle
+      even, odd
+6, 7  estimate E1, rows    256     8      E1 free or complete, engine idle
+      even, odd
+8..15 kernel bank 0..7     256     1      engine idle
+16    bin row sums         128     2      binning idle
+===== ==================== ======= ====== ====================================
+
+Any other macro, a word beyond the macro's depth or a slice beyond its
+width is a BAD_ADDRESS. An access that is not allowed is answered BUSY and
+has no effect. A read returns the slice as the macro holds it.
+
+The 256-bit and 64-bit macros have no write mask, so a write goes through a
+staging register. Writes of slices other than the last (slice 7, or slice 1
+for the row sums) only fill the staging register, and a write of the last
+slice writes the whole staged word into the addressed word. There is one
+staging register for the source macros, one for the estimate macros and one
+for the row sums, so slices staged for one word and committed to another
+land in that other word. A refused write leaves the staging register as it
+was. A kernel write takes effect at once.
+
+Where requests meet
+-------------------
+
+===================================== ======================================
+Case                                  Outcome
+===================================== ======================================
+window access and a unit's own use    the unit wins; the access is BUSY
+of a memory in the same cycle
+``SKIP`` and the first transfer of    whichever the core sees first wins:
+the same north frame                  a taken transfer makes ``SKIP``
+                                      REFUSED; a granted ``SKIP`` means the
+                                      transfer belongs to the next frame
+``COMMIT_SOURCE`` and a ``west_sof``  the order is free; each gets its own
+in the same cycle                     sequence number, and the commit is
+                                      refused if binning becomes busy first
+``COMMIT_ESTIMATE`` or ``SKIP`` and   the order is free; each gets its own
+the engine finishing a frame          effect as stated above
+request arrives while the core is in  IN_RESET, no effect
+reset
+``rst_n`` asserted while an access is ABORTED, effect unknown; a late
+in flight in the core                 completion is ignored
+``ring_rst_n`` asserted while an      no response; effect unknown
+access is in flight
+``CTRL`` write in the middle of a     ENABLE acts at the next ``west_sof``,
+frame                                 BYPASS at the next north frame,
+                                      NORTH_EN at once
+===================================== ======================================
+
+Reset
+-----
+
+After either reset ends, the first cycle is usable: a west or north transfer
+can be taken in the first ``clk`` cycle in which ``west_ready`` or
+``north_ready`` is high, and a ring byte in the first ``ring_clk`` cycle after
+``ring_rst_n`` has been released through the synchronizer. What a reset of
+one domain alone does is stated under Clocks, resets and modes in the
+specification.

@@ -1,0 +1,297 @@
+Scatter-correction engine: specification
+========================================
+
+The scatter-correction engine ``sce`` removes lens stray light from the complex
+frames of a stacked 640 x 480 indirect time-of-flight sensor. Every complex
+frame (12-bit I and Q per pixel, 90 frames/s, three modulation frequencies at
+30 depth frames/s) passes the block twice. The first pass arrives from the
+demodulation front end on the west edge and is binned 8 x 8 into an 80 x 60
+source grid. The engine convolves that grid with a spatially variant ring
+kernel and writes a scatter estimate for each of the 4,800 grid cells. In the
+second pass the SoC's DMA returns the same frame on the north edge. We
+upsample the estimate bilinearly, subtract it from every pixel and send the
+corrected frame east to depth unwrapping.
+
+The block is one flat ASAP7 design clocked at 1.152 GHz (868 ps). Its size is
+set by the top-level parameter ``LANES``: 8 MAC lanes are built, and 4 is the
+only other legal value. Ports, registers and the register ring are specified
+in the interface description (*Scatter-correction engine: interface*). This
+document gives the function bit-exactly, then the implementation plan.
+
+Number formats
+--------------
+
+All samples are two's complement. A complex value packs I in the low half
+and Q in the high half of its field.
+
+============================ ========== ===================================
+Quantity                     Format     Notes
+============================ ========== ===================================
+Pixel I, Q                   s12        west and north ports
+Bin sum I, Q                 s18        64 pixels, exact
+Source sample I, Q           s12        binned and normalized
+Kernel coefficient           s16        units of 2^-20 per source
+Product                      s28        sample x coefficient, exact
+Accumulator                  s44        4,800 products, exact
+Estimate cell I, Q           s12        saturated
+Corrected pixel I, Q         s12        saturated
+============================ ========== ===================================
+
+"Round" below always means round half up: ``floor(v + 1/2)``, computed on
+integers as ``(v + 2^(k-1)) >> k`` with an arithmetic shift. "Saturate"
+clamps to -2048..2047.
+
+First pass and binning
+----------------------
+
+A first-pass frame is 480 lines of 640 pixels in raster order, one pixel per
+transfer. ``west_sof`` marks the first pixel of a frame and ``west_eol`` the
+last pixel of every line. Bin (bx, by), with bx in 0..79 and by in 0..59,
+covers pixels x = 8bx .. 8bx+7 and y = 8by .. 8by+7. Its I sum S (18 bits)
+becomes the source sample ``(S + 32) >> 6``, which always fits 12 bits; Q is
+treated alike.
+
+A frame is malformed when ``west_eol`` is missing on pixel 639 of a line, is
+set on any other pixel, or when ``west_sof`` arrives before the frame's last
+pixel. A malformed frame is dropped at the offending pixel and counted in
+``ERROR_COUNT``; a ``west_sof`` on that pixel starts the next frame. Pixels
+that arrive outside a frame are ignored. The west port never stalls the
+sensor: ``west_ready`` is high whenever the core is out of reset.
+
+Source grid in memory
+~~~~~~~~~~~~~~~~~~~~~
+
+Source n = 80·by + bx is stored in word n div 10, slot n mod 10, at bits
+24·slot+23 .. 24·slot of a 256-bit word (I in the low 12 bits). Bits
+255..240 are written as zero. A source buffer spans two macros: words 0 to
+255 are in its first macro at address = word, words 256 to 479 in its second
+macro at address = word - 256.
+
+Rings and kernels
+-----------------
+
+For a source at (sx, sy) and an output cell at (cx, cy), let
+s = (sx - cx)^2 + (sy - cy)^2. The ring r is the smallest integer r >= 0
+with r(r+1) >= s. It is 0 only for s = 0 and otherwise satisfies
+r^2 - r < s <= r^2 + r, so it is the rounded distance, and no tie exists
+because s is an integer. On the 80 x 60 grid r reaches 99 (s = 79^2 + 59^2
+= 9,722). Two horizontally adjacent cells see one source at rings that
+differ by at most one.
+
+The output grid is split into 4 x 4 field zones of 20 x 15 cells; zone
+(zx, zy) covers columns 20zx .. 20zx+19 and rows 15zy .. 15zy+14. Each zone
+has a kernel k(zx, zy, r) of 128 signed 16-bit coefficients, of which rings
+0 to 99 are used.
+
+Bank map
+~~~~~~~~
+
+The 512 coefficients live in eight banks of 256 x 32 bits, split by zone
+parity and ring parity:
+
+* bank = 4·(r mod 2) + 2·(zy mod 2) + (zx mod 2)
+* address = 128·(zy div 2) + 64·(zx div 2) + (r div 2)
+* the coefficient sits in bits 15..0; bits 31..16 are stored and read back
+  over the ring, and not used by the engine.
+
+Engine walk
+-----------
+
+The engine computes two horizontally adjacent cells per cycle. Pair p
+(0..2399) holds cell A at (2·(p mod 40), p div 40) and cell B at
+(2·(p mod 40) + 1, p div 40). For each pair it walks all 4,800 sources in
+row-major order (n = 0 .. 4799), one source per cycle, and the next pair
+starts in the cycle after the last source of the current one. A frame is
+2,400 x 4,800 = 11,520,000 cycles, 10.0 ms of the 11.1 ms frame period, plus
+at most 5,000 cycles of start and drain.
+
+The register ``WALK_START`` (a word index w, 0..239) starts the walk at pair
+5w. Pairs before it are not computed and their estimate words are left as
+they are in the buffer. It is 0 in normal use and lets a short simulation
+reach the end of a frame.
+
+Zone frame and lanes
+~~~~~~~~~~~~~~~~~~~~
+
+A cell blends the four zones whose centres surround it. Zone centres lie at
+x = 20zx + 9.5 and y = 15zy + 7. The zone frame of cell (x, y) is
+
+* fx = 0 for x <= 29, 1 for 30 <= x <= 49, 2 for x >= 50
+* fy = 0 for y <= 21, 1 for 22 <= y <= 36, 2 for y >= 37
+
+and its four zones are lower left (fx, fy), lower right (fx+1, fy), upper
+left (fx, fy+1) and upper right (fx+1, fy+1), "lower" meaning the smaller row
+index. Every frame boundary falls between an odd and an even column, so both
+cells of a pair share one zone frame.
+
+Lane L = 4·cell + slot, with cell 0 for A and 1 for B and slot 0..3 for
+lower left, lower right, upper left and upper right. For each source the lane
+multiplies the source sample by k(zone of its slot, ring of its cell) and
+accumulates I and Q separately:
+
+  acc_L = sum over the 4,800 sources of sample · coefficient
+
+The largest product magnitude is 2^26, so 4,800 products need 40 signed
+bits, and the 44-bit accumulators leave four bits of headroom. The first
+source of a pair loads instead of adding.
+
+The four zones of a frame have four different parity classes, and the two
+rings of a pair are equal (one read serves both cells) or of different
+parity (two different banks). No bank is ever asked for two words in one
+cycle.
+
+Blend
+~~~~~
+
+With a = clamp(2x - 19 - 40·fx, 0, 40) and b = clamp(y - 7 - 15·fy, 0, 15),
+the horizontal weight of the right zones is hr = floor((256a + 20) / 40) and
+the vertical weight of the upper zones is vu = floor((512b + 15) / 30), both
+0..256 (the rounded 256a/40 and 256b/15). With hl = 256 - hr and
+vl = 256 - vu:
+
+  T = hl·vl·acc_LL + hr·vl·acc_LR + hl·vu·acc_UL + hr·vu·acc_UR
+
+The weights sum to 2^16 and the coefficient unit is 2^-20, so the estimate
+cell is E = saturate((T + 2^35) >> 36), for I and Q alike. T needs 61 bits
+and is computed exactly.
+
+Example: cell (10, 8) has fx = 0, fy = 0, a = 1, b = 1, hr = 6 and vu = 17.
+
+Estimate in memory
+~~~~~~~~~~~~~~~~~~
+
+An estimate buffer spans two macros: the first holds the even cell rows and
+the second the odd rows. Cell (x, y) is in address 8·(y div 2) + (x div 10),
+slot x mod 10 (bits 24·slot+23 .. 24·slot, I low), of the macro for y mod 2.
+Bits 255..240 are written as zero, and addresses 240 to 255 are not used.
+Each word holds five pairs, so the blend writes a word after every fifth
+pair, once, with all ten cells.
+
+Correction pass
+---------------
+
+A north frame is 153,600 transfers of two pixels in raster order; transfer t
+carries pixels 2t (bits 23..0) and 2t+1 (bits 47..24) of the frame, and
+pixel i lies at x = i mod 640, y = i div 640.
+
+For pixel (px, py) let U = 2px - 7 and V = 2py - 7 (positions in sixteenths
+of a cell, relative to cell centres 8c + 3.5). Then
+
+* cx = clamp(floor(U / 16), 0, 78) and wx = clamp(U - 16cx, 0, 16)
+* cy = clamp(floor(V / 16), 0, 58) and wy = clamp(V - 16cy, 0, 16)
+* e = (sum + 128) >> 8, where sum = (16-wx)(16-wy)·E(cx, cy) +
+  wx(16-wy)·E(cx+1, cy) + (16-wx)wy·E(cx, cy+1) + wx·wy·E(cx+1, cy+1)
+* the corrected pixel is saturate(pixel - e), for I and Q alike.
+
+Rows cy and cy+1 lie in different macros of the buffer, so one read of each
+serves the window. Where the window spans two words of a row (cells 9 and
+10, 19 and 20, and so on, seven places a row), the previous word of each row
+is kept in a register and the next word is read when the window first
+reaches it. A frame in bypass, or one with no estimate, leaves the block
+unchanged.
+
+Frame flow
+----------
+
+Every first-pass frame gets the next west sequence number when its
+``west_sof`` is accepted, and every north frame the next north sequence
+number, so north frames pair with first-pass frames strictly in order. At
+``west_sof`` the frame is accepted when ``ENABLE`` is set and a source buffer
+is free (with ``LANES`` = 4, also only if the previous first-pass frame was
+not accepted). Otherwise it is discarded and counted in ``DROP_COUNT``. A
+discarded or malformed frame keeps its place in the north order as a frame
+without estimate.
+
+===================== ===================================================
+Buffer state          Meaning
+===================== ===================================================
+source free           may be filled by binning or the access window
+source filling        binning writes it
+source full           complete, waits for the engine
+source computing      the engine reads it
+estimate free         may be claimed by the engine
+estimate computing    the engine writes it
+estimate complete     waits for its north frame
+estimate correcting   the correction pass reads it
+===================== ===================================================
+
+The engine takes full source buffers in sequence order and starts a frame
+when an estimate buffer is free. ``ENABLE`` only decides whether new first-pass
+frames are accepted, so every frame binned before a disable is still
+computed. The source buffer is freed at the end of the walk.
+
+The next north frame in order, n, starts as follows:
+
+* n is a frame with an estimate that is complete: it is corrected (or passed
+  unchanged when ``BYPASS`` is set at its first transfer), and its estimate
+  buffer is freed after its last transfer.
+* n is a frame with an estimate still being computed, or not yet started:
+  ``north_ready`` stays low until the estimate is complete.
+* n is a frame without estimate: it passes unchanged and frees nothing.
+* no first-pass frame n has started yet: with ``BYPASS`` set the north frame
+  passes unchanged and consumes no sequence number; otherwise
+  ``north_ready`` stays low.
+
+``ENABLE`` takes effect at the next ``west_sof``, ``BYPASS`` at the next north
+frame. ``NORTH_EN`` gates ``north_ready`` at once and resets to 0, so after a
+core reset no north transfer is taken until software has restarted the DMA at
+a frame's first pixel and set it. Software can skip the next north frame
+(a frame the SoC will not return) with the ``SKIP`` command: it frees that
+frame's estimate and advances the north order. It is refused once the
+correction pass has taken a transfer of that frame, while its estimate is not
+complete, and when no first-pass frame of that number has started.
+
+Two test commands enter a window-loaded buffer into the flow:
+``COMMIT_SOURCE`` turns a free source buffer into a full one with the next west
+sequence number, and ``COMMIT_ESTIMATE`` turns a free estimate buffer into a
+complete one with the next west sequence number.
+
+With ``LANES`` = 4 a frame takes 23.04 million cycles, 1.8 frame periods, and
+the engine serves 45 frames/s by taking every other frame. Discarding the
+frame that follows each accepted one gives every accepted frame two periods;
+taking whichever frame finds a free buffer would accept 0, 1, 3, 5, ... and
+misalign the SoC's returns.
+
+Clocks, resets and modes
+------------------------
+
+=========== ======== ============ ============= =======================
+Clock       Port     func period  shift period  Use
+=========== ======== ============ ============= =======================
+clk         clk      0.868 ns     10 ns         core and all 17 macros
+ring_clk    ring_clk 10 ns        10 ns         ring node, asynchronous
+=========== ======== ============ ============= =======================
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``), asserted
+asynchronously and released through a two-flop reset synchronizer. The other
+registers take a synchronous reset from that synchronizer, because ASAP7's
+scan flops have no asynchronous reset. Every clock gate is open while its
+domain is in reset, so that the reset reaches the registers behind it.
+``west_ready``, ``north_ready`` and ``east_valid`` are gated by the
+asynchronously asserted output of the core's reset synchronizer, and
+``ring_out_valid`` by the ring's, so no transfer completes at the edge where
+a reset takes hold.
+
+A core reset alone returns the frame flow to its start: every buffer is
+free, sequence numbers and counters are 0, ``CTRL`` and ``WALK_START`` are 0
+and any output in flight is lost. Memory contents are kept. The ring node
+keeps forwarding bytes and answers an access to this node with the status
+``IN_RESET``. An access in flight in the core when ``rst_n`` is asserted is
+answered with ``ABORTED`` (its effect is unknown) and its late completion is
+ignored, because the core side of the crossing is reset with the ring, not
+with the core.
+
+A ring reset alone clears the ring node and the core side of the crossing.
+The core keeps working. An access in flight is dropped without a response,
+and its effect may or may not take place.
+
+Every signal between the domains passes a two-flop synchronizer wrapper, and
+data crosses only under a synchronized qualifier (a four-phase handshake
+whose data is held stable while the request is high).
+
+The timing modes are ``func`` and ``shift`` (scan shift with ``scan_en`` = 1,
+``test_mode`` = 1 and both clocks at 100 MHz). Scan is full, with eight
+chains: chain 7 holds the ring domain and chains 0 to 6 the core, so no chain
+mixes domains, and none ends on a synchronizer's first stage. Clock gates
+are ASAP7 ICG cells behind a wrapper with their test enable on ``test_mode``.
+Macro chip enables are held off while ``test_mode`` is high.
