@@ -103,6 +103,9 @@ Status   Name              Meaning
                            no effect
 ======== ================= ===================================================
 
+Where several statuses apply, the first in this order is given: IN_RESET,
+BAD_COMMAND, BAD_ADDRESS, BUSY or REFUSED.
+
 Registers
 ---------
 
@@ -128,7 +131,9 @@ Address Name         Access Fields
 0x000B  FRAME_COUNT  RO     frames computed since reset, wrapping
 ======= ============ ====== ==================================================
 
-A write of a value above 239 to ``WALK_START`` is refused. ``STATUS`` holds
+A write of a value above 239 (the whole 32-bit value) to ``WALK_START`` is
+refused. With ``LANES`` = 4, ``PAIR_COUNT`` still counts pairs, which then
+complete every 9,600 cycles. ``STATUS`` holds
 the buffer states (source 0: free, 1: filling, 2: full, 3: computing;
 estimate 0: free, 1: computing, 2: complete, 3: correcting) and the busy
 flags:
@@ -186,7 +191,10 @@ Macro Store                Words   Slices Access allowed when
 
 Any other macro, a word beyond the macro's depth or a slice beyond its
 width is a BAD_ADDRESS. An access that is not allowed is answered BUSY and
-has no effect. A read returns the slice as the macro holds it.
+has no effect. A read returns the slice as the macro holds it. A row-sum
+entry holds the I partial sum in bits 17..0 and the Q partial sum in bits
+35..18; what binning leaves there is not specified, so only what the window
+wrote can be read back.
 
 The 256-bit and 64-bit macros have no write mask, so a write goes through a
 staging register. Writes of slices other than the last (slice 7, or slice 1
@@ -195,7 +203,8 @@ slice writes the whole staged word into the addressed word. There is one
 staging register for the source macros, one for the estimate macros and one
 for the row sums, so slices staged for one word and committed to another
 land in that other word. A refused write leaves the staging register as it
-was. A kernel write takes effect at once.
+was. The staging registers belong to the window alone, and a core reset
+leaves their contents unknown. A kernel write takes effect at once.
 
 Where requests meet
 -------------------

@@ -193,14 +193,18 @@ unchanged.
 Frame flow
 ----------
 
-Every first-pass frame gets the next west sequence number when its
-``west_sof`` is accepted, and every north frame the next north sequence
-number, so north frames pair with first-pass frames strictly in order. At
-``west_sof`` the frame is accepted when ``ENABLE`` is set and a source buffer
-is free (with ``LANES`` = 4, also only if the previous first-pass frame was
-not accepted). Otherwise it is discarded and counted in ``DROP_COUNT``. A
-discarded or malformed frame keeps its place in the north order as a frame
-without estimate.
+Every first-pass frame takes the next west sequence number at its
+``west_sof`` transfer, whether it is accepted or not, and every north frame
+the next north sequence number, so north frames pair with first-pass frames
+strictly in order. At ``west_sof`` the frame is accepted when ``ENABLE`` is
+set and a source buffer is free (S0 first when both are). With ``LANES`` = 4
+it must also follow a first-pass frame that was not accepted; a frame that
+was accepted and later turned out malformed still counts as accepted, and a
+``COMMIT_SOURCE`` does not count. A frame that is not accepted is discarded
+and counted in ``DROP_COUNT``; its pixels are ignored up to the next
+``west_sof``, so it is neither checked for framing nor counted in
+``ERROR_COUNT``, and binning stays idle. A discarded or malformed frame keeps
+its place in the north order as a frame without estimate.
 
 ===================== ===================================================
 Buffer state          Meaning
@@ -216,11 +220,13 @@ estimate correcting   the correction pass reads it
 ===================== ===================================================
 
 The engine takes full source buffers in sequence order and starts a frame
-when an estimate buffer is free. ``ENABLE`` only decides whether new first-pass
+when an estimate buffer is free (E0 first when both are). ``ENABLE`` only decides whether new first-pass
 frames are accepted, so every frame binned before a disable is still
 computed. The source buffer is freed at the end of the walk.
 
-The next north frame in order, n, starts as follows:
+The north sequence number n advances after the last transfer of a north
+frame that had a first-pass frame, and at a granted ``SKIP``. The next north
+frame in order, n, starts as follows:
 
 * n is a frame with an estimate that is complete: it is corrected (or passed
   unchanged when ``BYPASS`` is set at its first transfer), and its estimate
@@ -231,6 +237,9 @@ The next north frame in order, n, starts as follows:
 * no first-pass frame n has started yet: with ``BYPASS`` set the north frame
   passes unchanged and consumes no sequence number; otherwise
   ``north_ready`` stays low.
+
+A bypassed frame with an estimate holds its buffer in the correcting state
+until its last transfer, although nothing reads it.
 
 ``ENABLE`` takes effect at the next ``west_sof``, ``BYPASS`` at the next north
 frame. ``NORTH_EN`` gates ``north_ready`` at once and resets to 0, so after a
@@ -295,3 +304,91 @@ chains: chain 7 holds the ring domain and chains 0 to 6 the core, so no chain
 mixes domains, and none ends on a synchronizer's first stage. Clock gates
 are ASAP7 ICG cells behind a wrapper with their test enable on ``test_mode``.
 Macro chip enables are held off while ``test_mode`` is high.
+
+Implementation
+--------------
+
+Memories
+~~~~~~~~
+
+================= ==================== ===== ================ ===============
+Store             Macro                Count Size (um)        Power estimate
+================= ==================== ===== ================ ===============
+Source grid       fakeram7_256x256     4     33.25 x 84.0     6 mW each
+Scatter estimate  fakeram7_256x256     4     33.25 x 84.0     6 mW each
+Kernels           fakeram7_256x32      8     8.36 x 42.0      1.5 mW each
+Bin row sums      fakeregfile_128x64   1     8.36 x 33.6      1 mW
+================= ==================== ===== ================ ===============
+
+The macros cover 25,434 um2. They have a typical timing view only, so the
+constraints derate them by 10%, and every figure that rests on them is an
+estimate. Their pins sit on the left edge in M4, and their supply pins are
+M4 stripes.
+
+Fetch budget
+~~~~~~~~~~~~
+
+The coefficient fetch is the path that sets the floorplan. Each of its four
+stages has one clock period (868 ps less 26 ps of uncertainty and the 5%
+derate):
+
+===== ============================= ===========================================
+Edge  Register                      Path into it
+===== ============================= ===========================================
+0     ring-index register           ring computation, pipelined in the sequencer
+1     macro address capture         address and chip enable select, wire to the
+                                    bank
+2     bank read register            macro clock-to-output (218 ps, derated 10%)
+3     crossbar register             wire from the bank and an 8:1 select
+4     lane operand register         local distribution to the eight lanes
+===== ============================= ===========================================
+
+Edge 3 carries the longest wire. At roughly 0.1 ps/um on a buffered M5/M6
+route, a bank 150 um from the crossbar costs about 100 ps of wire against
+some 600 ps left after the select and the register overheads, so the bound
+holds for every bank position that the keep-out allows.
+
+Floorplan
+~~~~~~~~~
+
+The outline is a rectangle of 1.25:1 at 52% starting utilization (standard
+cells and macros over the core), fixed at RTL freeze from the synthesized
+area. The pixel die's TSV field is a keep-out whose sides are sqrt(0.06) of
+the die's (6% of the outline, same aspect ratio), centred left to right with
+its centre one third of the die height above the south edge. It takes no
+cells, macros or M1 to M5 wiring.
+
+The floorplan follows the data flow. The four source-grid macros stand in a
+2 x 2 group on the west side, mirrored so that their pins face the core, and
+the estimate macros in a 2 x 2 group on the east side, both with a routing
+channel between their columns. Binning and the row-sum macro sit in the
+south-west corner beside the west pins. The lanes with the crossbar at
+their centre sit above the keep-out, and the eight kernel banks stand around
+them with their pins facing the crossbar. The correction pass sits in the
+north-east between the north pins and the estimate macros.
+
+========================== =========== ============================================
+Pins                       Edge        Reason
+========================== =========== ============================================
+west_*                     west        demodulation front end abuts
+north_*, ring_*            north       DMA across the fabric, ring neighbours
+clk, rst_n                 north       near the centre, shortest tree trunk
+east_*                     east        depth unwrapping
+scan_*, test_mode          south       outside the keep-out's x range
+========================== =========== ============================================
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7. Power uses the M1/M2 rails and straps on M8 and M9,
+joined by via stacks, and the macros' M4 supply stripes are reached from M8.
+The block is fed through its M9 straps from the SoC's bumps, modelled for
+IR analysis as VDD and VSS pads of 16 um on a 50 um pitch for each rail, with
+no bump over the keep-out. Static drop must stay within 3% of the supply on
+each rail at the specified macro powers.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base threshold. SLVT is used only where timing needs it, on at
+most 32% of the cells.
