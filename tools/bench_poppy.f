@@ -1,0 +1,6 @@
+--timescale 1ns/1ps
++incdir+tb
+-y rtl
+-y sim
++libext+.sv
+tb/sce_tb.sv
