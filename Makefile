@@ -1,0 +1,151 @@
+# Kelibia-SCE implementation flow
+
+include tools/tools.mk
+
+TOP := sce
+BUILD ?= build/sce
+LOGS := $(BUILD)/logs
+PYTHON ?= python3
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+RTL_PARAMETERS ?= LANES 8
+SLVT_LIMIT_PCT := 32
+FUNC_SDC := constraints/sce_func.sdc
+SHIFT_SDC := constraints/sce_shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+SIGNOFF_CONFIG := signoff/sce.toml
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
+PDN_DB := $(BUILD)/3_pdn.odb
+GPLACE_DB := $(BUILD)/4_gplace.odb
+PLACE_DB := $(BUILD)/5_place.odb
+CHECK_DEF ?= $(BUILD)/5_place.def
+
+IMAGE_TOOL := openroad
+
+.PHONY: all synth floorplan pdn global-place place ci-flow ci-checks equivalence bumps check-floorplan early ci picture clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place
+
+# Stage keys: hashes of each stage's inputs, rewritten only when they change. Stages
+# go by content, not dates, because the checkout is laid anew while build/ stays.
+define key
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(BUILD)/synth.key: FORCE
+	$(call key,$(RTL_FILES) $(SDC_FILES) $(SYNTH_FILES) flow/settings.tcl,$(RTL_FILES) $(RTL_PARAMETERS) $(SLVT_LIMIT_PCT) $(SYNTH_VERSION))
+$(SYNTH_NETLIST): $(BUILD)/synth.key
+	$(call synth_run,$(BUILD)/synth,$(LOGS)/synth.log)
+
+# Floorplan, with the scan flops swapped in
+floorplan: $(FLOORPLAN_DB)
+$(BUILD)/floorplan.key: $(SYNTH_NETLIST) FORCE
+	$(call key,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION))
+$(FLOORPLAN_DB): $(BUILD)/floorplan.key
+	env FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+	@grep -h "^Outline\|^Keep-out\|^Lanes\|^Banks\|^Scan" $(LOGS)/floorplan.log
+
+# Power grid
+pdn: $(PDN_DB)
+$(BUILD)/pdn.key: $(FLOORPLAN_DB) FORCE
+	$(call key,$(FLOORPLAN_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/pdn.tcl,$(PNR_VERSION))
+$(PDN_DB): $(BUILD)/pdn.key
+	env FLOW_DB=$(FLOORPLAN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/pdn.tcl,$(LOGS)/pdn.log)
+
+# Global placement and scan chains
+global-place: $(GPLACE_DB)
+$(BUILD)/gplace.key: $(PDN_DB) FORCE
+	$(call key,$(PDN_DB) $(SDC_FILES) $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+$(GPLACE_DB): $(BUILD)/gplace.key
+	env FLOW_DB=$(PDN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ FLOW_SCAN_REPORT=$(BUILD)/scan_chains.txt \
+		$(call pnr_run,flow/global_place.tcl,$(LOGS)/global_place.log)
+	@grep -h "^Scan" $(LOGS)/global_place.log
+
+# Checks through global placement, in both modes. A constraint that names nothing
+# shows as a warning of the timer, which fails here.
+ci-checks: $(BUILD)/ci_func.txt $(BUILD)/ci_shift.txt
+$(BUILD)/ci_%.key: $(GPLACE_DB) FORCE
+	$(call key,$(GPLACE_DB) constraints/sce_$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/ci_checks.tcl,$(PNR_VERSION))
+$(BUILD)/ci_%.txt: $(BUILD)/ci_%.key
+	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=constraints/sce_$*.sdc FLOW_OUT=$@ \
+		$(call pnr_run,flow/ci_checks.tcl,$(LOGS)/ci_$*.log)
+	@if grep -E "$(PNR_NOTHING_FOUND)" $(LOGS)/ci_$*.log; then \
+		echo "constraints/sce_$*.sdc names objects that do not exist"; rm -f $@; exit 1; fi
+	@tail -1 $(LOGS)/ci_$*.log
+
+ci-flow: ci-checks
+
+# Equivalence of the last netlist of the ci flow with the RTL
+equivalence: $(BUILD)/equivalence.txt
+$(BUILD)/functional.key: $(GPLACE_DB) FORCE
+	$(call key,$(GPLACE_DB) $(FLOW_COMMON) flow/functional_netlist.tcl,$(PNR_VERSION))
+$(BUILD)/functional.v: $(BUILD)/functional.key
+	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/functional_netlist.tcl,$(LOGS)/functional_netlist.log)
+$(BUILD)/equivalence.key: $(BUILD)/functional.v FORCE
+	$(call key,$(BUILD)/functional.v $(RTL_FILES) $(EQ_FILES),$(RTL_PARAMETERS) $(EQ_VERSION))
+$(BUILD)/equivalence.txt: $(BUILD)/equivalence.key
+	$(call eq_run,$(BUILD)/equivalence,$(BUILD)/functional.v,$(BUILD)/synth/stages,$@)
+
+# Detailed placement and the placed reports
+place: $(PLACE_DB)
+$(BUILD)/place.key: $(GPLACE_DB) FORCE
+	$(call key,$(GPLACE_DB) $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/report.tcl,$(PNR_VERSION))
+$(PLACE_DB): $(BUILD)/place.key
+	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/place.tcl,$(LOGS)/place.log)
+	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/place.log >> $(BUILD)/5_place.summary.txt
+	@cat $(BUILD)/5_place.summary.txt
+
+# Supply bumps for the IR-drop model, as sign-off feed points
+bumps: $(BUILD)/power_sources.toml
+$(BUILD)/power_sources.toml: $(PDN_DB) $(FLOW_COMMON) flow/bumps.tcl
+	env FLOW_DB=$(PDN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/bumps.tcl,$(LOGS)/bumps.log)
+	@grep -h "^Bumps" $(LOGS)/bumps.log
+
+# Layout picture
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
+	env FLOW_DEF=$(BUILD)/5_place.def FLOW_IMAGE=$(BUILD)/5_place.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
+	cp $(BUILD)/5_place.png $@
+
+# Floorplan and scan targets on the placed DEF; a copy with a macro moved into the
+# keep-out must fail
+check-floorplan: $(PLACE_DB)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl
+	@awk '/^DIEAREA/ { w = $$7; h = $$8 } \
+		/fakeram7_256x32/ && !moved { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " int(w / 2) " " int(h / 3) " )"); moved = 1 } \
+		{ print }' $(CHECK_DEF) > $(BUILD)/check_bad_keepout.def
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/check_bad_keepout.def --settings flow/settings.tcl \
+		> $(LOGS)/check_bad_keepout.log 2>&1; then \
+		echo "check_floorplan.py passed a macro in the keep-out"; exit 1; fi
+	@grep -q "keep-out" $(LOGS)/check_bad_keepout.log && echo "check_floorplan.py fails on a macro in the keep-out, as it must"
+
+# Early sign-off: constraints and taps on the placed DEF
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF)
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,88 @@
+# Flow settings, by stage (um, ps)
+
+# Platform
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_masters {fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx* ICG*}
+
+# Liberty by corner: setup at SS, hold at FF
+proc corner_libs {corner} {
+  set dir $::platform_dir/lib/NLDM
+  set libs {}
+  foreach vt {LVT SLVT RVT} {
+    lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach master $::macro_masters {
+    lappend libs $dir/$master.lib
+  }
+  return $libs
+}
+
+# Floorplan
+set floorplan_utilization 0.52
+set floorplan_aspect 1.25
+set floorplan_margin_y 1.08
+set floorplan_margin_x [expr {$floorplan_margin_y * $floorplan_aspect}]
+# Outline frozen at RTL freeze, as {width height}; empty follows synthesis
+set floorplan_outline {}
+set keepout_share 0.06
+set keepout_centre_y 0.333333
+set keepout_layers {M1 M2 M3 M4 M5}
+set macro_halo 2.0
+set stack_gap 0.2
+set macro_channel 12.0
+set bank_channel 12.0
+set bank_clearance 14.0
+set bin_width 20.0
+# Strips beside the macro pins: about five hold buffers for each macro input fit at
+# this width and density
+set hold_room 6.0
+set hold_room_density 40
+set channel_density 30
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 7.0
+
+# Pins
+set pin_layer_h M4
+set pin_layer_v M5
+set pin_clock_window 12.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set signal_top_layer M7
+set supply_layers {M1 M2 M8 M9}
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_pitch 5.4
+set top_strap_pitch 5.4
+set strap_cut_pitch 0.114
+set bump_size 16.0
+set bump_pitch 50.0
+
+# Scan
+set scan_chains 8
+set scan_ring_chain 7
+set scan_enable_fanout 32
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Placement
+set place_density 0.62
+set place_repair_timing 1
