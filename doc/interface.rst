@@ -118,7 +118,7 @@ Address Name         Access Fields
 ======= ============ ====== ==================================================
 0x0000  ID           RO     0x5CE0_0000 + LANES
 0x0001  CTRL         RW     0 ENABLE, 1 BYPASS, 2 NORTH_EN
-0x0002  WALK_START   RW     7..0 first estimate word of the walk, 0..239
+0x0002  WALK_START   RW     8..0 first estimate word of the walk, 0..479
 0x0003  STATUS       RO     see below
 0x0004  COMMAND      WO     1..0 operation, 4 buffer; reads as 0
 0x0005  DROP_COUNT   RO     15..0 first-pass frames discarded, saturating
@@ -131,7 +131,7 @@ Address Name         Access Fields
 0x000B  FRAME_COUNT  RO     frames computed since reset, wrapping
 ======= ============ ====== ==================================================
 
-A write of a value above 239 (the whole 32-bit value) to ``WALK_START`` is
+A write of a value above 479 (the whole 32-bit value) to ``WALK_START`` is
 refused. With ``LANES`` = 4, ``PAIR_COUNT`` still counts pairs, which then
 complete every 9,600 cycles. ``STATUS`` holds
 the buffer states (source 0: free, 1: filling, 2: full, 3: computing;
@@ -191,10 +191,10 @@ Macro Store                Words   Slices Access allowed when
 
 Any other macro, a word beyond the macro's depth or a slice beyond its
 width is a BAD_ADDRESS. An access that is not allowed is answered BUSY and
-has no effect. A read returns the slice as the macro holds it. A row-sum
-entry holds the I partial sum in bits 17..0 and the Q partial sum in bits
-35..18; what binning leaves there is not specified, so only what the window
-wrote can be read back.
+has no effect. A read returns the slice as the macro holds it. Binning
+keeps a bin column's I partial sum in slice 0 and its Q partial sum in slice
+1 of a row-sum entry, each sign-extended from 18 bits. What binning leaves
+there is not specified, so only what the window wrote can be read back.
 
 The 256-bit and 64-bit macros have no write mask, so a write goes through a
 staging register. Writes of slices other than the last (slice 7, or slice 1

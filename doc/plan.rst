@@ -105,7 +105,7 @@ starts in the cycle after the last source of the current one. A frame is
 2,400 x 4,800 = 11,520,000 cycles, 10.0 ms of the 11.1 ms frame period, plus
 at most 5,000 cycles of start and drain.
 
-The register ``WALK_START`` (a word index w, 0..239) starts the walk at pair
+The register ``WALK_START`` (a word index w, 0..479) starts the walk at pair
 5w. Pairs before it are not computed and their estimate words are left as
 they are in the buffer. It is 0 in normal use and lets a short simulation
 reach the end of a frame.

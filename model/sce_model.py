@@ -24,7 +24,7 @@ SOURCE_WORDS = 480
 ESTIMATE_WORDS = 240
 SLOTS = 10
 NORTH_TRANSFERS = WIDTH * HEIGHT // 2
-WALK_START_MAX = 239
+WALK_START_MAX = 479
 
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
@@ -475,7 +475,7 @@ def estimate(grid, k, walk_start=0, previous=None):
     of ``previous`` (the buffer as it was) and nothing is masked.
     """
     if not 0 <= walk_start <= WALK_START_MAX:
-        raise ValueError('walk_start outside 0..239')
+        raise ValueError('walk_start outside 0..479')
     acc = lane_accumulators(grid, k).reshape(GRID_H, GRID_W, 4, 2)
     total = np.einsum('yxs,yxsq->yxq', CELL_WEIGHTS, acc)
     cells = np.clip((total + (1 << 35)) >> 36, SAMPLE_MIN, SAMPLE_MAX)
@@ -1135,7 +1135,7 @@ class FrameFlow:
         if address == REG_WALK_START:
             if value > WALK_START_MAX:
                 return REFUSED
-            self.walk_start = value & 0xFF
+            self.walk_start = value & 0x1FF
             return OK
         if address == REG_COMMAND:
             return STATUS_CODES[self.command(value)]

@@ -17,12 +17,15 @@ sdc = ["constraints/sce_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -167,7 +167,7 @@ class EngineTest(unittest.TestCase):
         self.assertTrue((merged[0, :30] == 5).all())
         np.testing.assert_array_equal(merged[1:], m.estimate(grid, k)[1:])
         with self.assertRaises(ValueError):
-            m.estimate(grid, k, walk_start=240)
+            m.estimate(grid, k, walk_start=480)
 
 
 class LayoutTest(unittest.TestCase):
@@ -485,8 +485,8 @@ class FrameFlowTest(unittest.TestCase):
         flow = m.FrameFlow(4)
         self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00004))
         self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_ID, 1), (m.BAD_ADDRESS, 1))
-        self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_WALK_START, 240), (m.REFUSED, 240))
-        self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_WALK_START, 239), (m.OK, 239))
+        self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_WALK_START, 480), (m.REFUSED, 480))
+        self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_WALK_START, 479), (m.OK, 479))
         self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_CTRL, 0xFF), (m.OK, 0xFF))
         self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_CTRL), (m.OK, 7))
         self.assertEqual(flow.access(m.CMD_REG_READ, 0x000C), (m.BAD_ADDRESS, 0))
