@@ -25,7 +25,7 @@ DR-3  serious  A 32-bit window write to a 256-bit macro with no Writes go throug
                blend write per pair overwrote eight cells.      word after five pairs.
 DR-4  serious  A synchronous reset cannot pass a closed clock   Every clock gate opens while its domain is in    four-state reset simulation;
                gate, so gated control flops stayed unknown.     reset.                                           ``resets``
-DR-5  serious  In bypass or with the engine disabled no         Discard and count frames without a free buffer;  ``flow``
+DR-5  serious  In bypass or with the engine disabled no         Discard and count frames without a free buffer;  ``frame_flow``
                estimate was freed, the west port stalled the    free an estimate at the end of its north frame
                sensor and later frames were mispaired.          in bypass too; enable and bypass act at frame
                                                                 boundaries.
@@ -34,18 +34,18 @@ DR-6  serious  A core reset during a ring read returned zeros   The core side of
                repeated an access.
 DR-7  serious  Software could release an estimate that the      ``SKIP`` is refused once the correction pass has ``skip``
                correction pass was reading.                     taken a transfer of that frame.
-DR-8  serious  No short run reached the end of a frame.         ``WALK_START`` sets the first word of the walk;  ``frame_end``; full-frame run
+DR-8  serious  No short run reached the end of a frame.         ``WALK_START`` sets the first word of the walk;  ``frame_boundary``; full-frame run
                                                                 a full frame runs outside the sign-off command.
-DR-9  minor    With 4 lanes the west port stalled instead of    Covered by the discard rule of DR-5 and the      ``flow``; model test of the
+DR-9  minor    With 4 lanes the west port stalled instead of    Covered by the discard rule of DR-5 and the      ``frame_flow``; model test of the
                serving 45 frames/s.                             LANES = 4 rule of R2-5.                          LANES = 4 rule
 DR-10 minor    A registered ``west_ready`` took one transfer at Port handshakes are gated by the asynchronously   ``resets``
                the edge where reset took hold.                  asserted reset-synchronizer output.
-DR-11 minor    Accumulator width was argued one bit short.      Text corrected: 40 bits needed, 44 built.        ``extreme``; model test
+DR-11 minor    Accumulator width was argued one bit short.      Text corrected: 40 bits needed, 44 built.        ``extremes``; model test
 DR-12 minor    The row-sum macro has separate read and write    Its wrapper ties both to ``clk``.                clocks check of the routed
                clocks.                                                                                           layout
 DR-13 minor    The frame cycle count was not a figure of the    Cycles per frame is a target of the project,     full-frame run
                sign-off command.                                measured by the full-frame run.
-DR-14 minor    The upsampling window spans two words of a row   The previous word of each row is kept in a       ``correct``
+DR-14 minor    The upsampling window spans two words of a row   The previous word of each row is kept in a       ``correct_frame``
                seven times a row.                               register.
 DR-15 minor    The plan placed zone-frame changes on even       Reason corrected; a pair never straddles a       model test
                columns.                                         frame change.                                    ``test_pair_frames``
@@ -57,10 +57,10 @@ Second review
 ===== ======== ================================================ ================================================ ==============================
 ID    Severity Failing case                                     Fix                                              Covered by
 ===== ======== ================================================ ================================================ ==============================
-R2-1  serious  Clearing ENABLE to load kernels stranded a       ENABLE only gates acceptance at ``west_sof``;    ``flow``; model test
+R2-1  serious  Clearing ENABLE to load kernels stranded a       ENABLE only gates acceptance at ``west_sof``;    ``frame_flow``; model test
                binned frame, which then blocked the north port  every binned frame is computed.
                or was paired with a much later north frame.
-R2-2  serious  Discarded first-pass frames had no place in the  Every first-pass frame takes a west sequence     ``flow``, ``malformed``
+R2-2  serious  Discarded first-pass frames had no place in the  Every first-pass frame takes a west sequence     ``frame_flow``, ``malformed``
                north order, so a restart paired every north     number; discarded and malformed frames pass
                frame with the next frame's estimate.            north unchanged and free nothing.
 R2-3  serious  A core reset during a window access left the     The crossing answers ABORTED (effect unknown)    ``resets``

@@ -203,8 +203,8 @@ slice writes the whole staged word into the addressed word. There is one
 staging register for the source macros, one for the estimate macros and one
 for the row sums, so slices staged for one word and committed to another
 land in that other word. A refused write leaves the staging register as it
-was. The staging registers belong to the window alone, and a core reset
-leaves their contents unknown. A kernel write takes effect at once.
+was. The staging registers belong to the window alone: a commit leaves
+their contents as they were, and a core reset leaves them unknown. A kernel write takes effect at once.
 
 Where requests meet
 -------------------

@@ -490,7 +490,7 @@ def estimate(grid, k, walk_start=0, previous=None):
 
 def computed_words(walk_start):
     """Walk word indices (8y + x div 10) that a frame started at walk_start writes."""
-    return range(walk_start, ESTIMATE_WORDS)
+    return range(walk_start, 2 * ESTIMATE_WORDS)
 
 
 # Estimate in memory
@@ -875,7 +875,6 @@ class FrameFlow:
         self.frames[sequence] = {'estimate': None}
         self.binning = (sequence, buffer)
         self.memory.forget_source(buffer)
-        self.memory.staging['source'][:] = [None] * 8
         return Admission('accepted', buffer, sequence)
 
     def west_frame_done(self, grid=None):
@@ -905,7 +904,6 @@ class FrameFlow:
 
     def _forget_row_sums(self):
         self.memory.words[MACRO_ROW_SUMS][:] = [None] * MACRO_SHAPE[MACRO_ROW_SUMS][0]
-        self.memory.staging['row_sums'][:] = [None] * 2
 
     # Engine
 
@@ -926,7 +924,6 @@ class FrameFlow:
         self.frames[sequence]['estimate'] = buffer
         self.engine = EngineFrame(sequence, source, buffer, self.walk_start)
         self.walk_ended = False
-        self.memory.staging['estimate'][:] = [None] * 8
         return self.engine
 
     def engine_walk_end(self):

@@ -199,8 +199,8 @@ module sce_engine #(
         || !(operand_valid[lane] && $past(fetch_valid, 4) && $past(lane_sel[lane], 4) == 3'(bank))
         || ($past(bank_en[bank], 4)
             && $past(g_bank[bank].u_bank.macro_ce, 4)
-            && $past(g_bank[bank].u_bank.macro_addr, 4) == $past(bank_addr[bank], 4)
-            && operand_coef[lane] == $past(g_bank[bank].u_bank.macro_rdata[15:0], 3)));
+            && $past(g_bank[bank].u_bank.macro_addr, 4) === $past(bank_addr[bank], 4)
+            && operand_coef[lane] === $past(g_bank[bank].u_bank.macro_rdata[15:0], 3)));
     end
   end
 
