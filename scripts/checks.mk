@@ -1,0 +1,143 @@
+# Own checks beside sign-off, and their runs on bad inputs (check-NAME-bad), which must fail
+
+TOP ?= sce
+BUILD ?= build/sce
+PYTHON ?= python3
+CHECKS := build/checks
+CHECK_THREADS := 4
+# The routed layout once there is one, else the placed one
+CHECK_LAYOUT = $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/5_place.def)
+CHECK_SYNTH = $(BUILD)/synth/$(TOP).v
+CHECK_CASES := tests/cases/checks
+
+OWN_CHECKS := check-scan check-reset-x check-layout check-vt check-fetch check-frame-cycles check-size
+OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+# Every check runs, so that one failure hides no other
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
+
+own-checks-bad:
+	@failed=""; for check in $(OWN_CHECKS_BAD); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "Bad inputs not caught by:$$failed"; exit 1; fi; echo "Every own check fails on its bad input"
+
+# A check run that must fail: $(1) command, $(2) name of the log
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@if $(1) > $(CHECKS)/bad/$(2).log 2>&1; then \
+		cat $(CHECKS)/bad/$(2).log; echo "$(2): the check passed a bad input"; exit 1; fi
+	@grep -E "^(FAIL|  )" $(CHECKS)/bad/$(2).log | head -12
+	@echo "$(2): fails on the bad input, as it must"
+endef
+
+# Scan shift through every chain
+check-scan:
+	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_LAYOUT) --chains $(BUILD)/scan_chains.txt \
+		--threads $(CHECK_THREADS)
+
+# Two links swapped between chains 2 and 3, 500 flops in
+$(CHECKS)/bad/scan_swapped.def: $(BUILD)/scan_chains.txt FORCE
+	@mkdir -p $(@D)
+	awk 'FNR == NR { if ($$1 == 2 && ++two == 500) first = "( " $$2 " SI )"; \
+			if ($$1 == 3 && ++three == 500) second = "( " $$2 " SI )"; next } \
+		first != "" && (at = index($$0, first)) { print substr($$0, 1, at - 1) second substr($$0, at + length(first)); next } \
+		second != "" && (at = index($$0, second)) { print substr($$0, 1, at - 1) first substr($$0, at + length(second)); next } \
+		{ print }' $(BUILD)/scan_chains.txt $(CHECK_LAYOUT) > $@
+
+check-scan-bad: $(CHECKS)/bad/scan_swapped.def
+	$(call expect_failure,$(PYTHON) scripts/check_scan.py --netlist $< --chains $(BUILD)/scan_chains.txt \
+		--threads $(CHECK_THREADS) --work $(CHECKS)/bad/scan --figures $(CHECKS)/bad/scan.txt,scan)
+
+# Four-state reset of the RTL and the synthesized netlist
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH) --threads $(CHECK_THREADS)
+
+# The reset taken off east_valid, in a copy of the RTL and of the netlist. The netlist
+# register holds its value through an inverter, as a flop without reset would.
+$(CHECKS)/bad/rtl/rtl/sce_correct.sv: FORCE
+	rm -rf $(CHECKS)/bad/rtl
+	mkdir -p $(CHECKS)/bad/rtl
+	cp -r rtl $(CHECKS)/bad/rtl/
+	sed -i 's/east_valid <= 1.b0;/east_valid <= east_valid;/' $@
+	grep -q 'east_valid <= east_valid;' $@
+
+$(CHECKS)/bad/east_valid_no_reset.v: FORCE
+	@mkdir -p $(@D)
+	awk 'index($$0, "u_correct.east_valid$$") { inside = 1 } \
+		inside && match($$0, /\.QN\([^)]*\)/) { held = substr($$0, RSTART + 4, RLENGTH - 5) } \
+		inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(east_valid_held)") } \
+		{ print } \
+		inside && /\);/ { inside = 0; print "  INVx1_ASAP7_75t_R east_valid_hold (.A(" held "), .Y(east_valid_held));" }' \
+		$(CHECK_SYNTH) > $@
+	grep -q east_valid_hold $@
+
+check-reset-x-bad: $(CHECKS)/bad/rtl/rtl/sce_correct.sv $(CHECKS)/bad/east_valid_no_reset.v
+	$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --views rtl --rtl-root $(CHECKS)/bad/rtl \
+		--work $(CHECKS)/bad/reset_x_rtl --figures $(CHECKS)/bad/reset_x_rtl.txt,reset_x_rtl)
+	$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --views netlist \
+		--netlist $(CHECKS)/bad/east_valid_no_reset.v --work $(CHECKS)/bad/reset_x_netlist \
+		--figures $(CHECKS)/bad/reset_x_netlist.txt,reset_x_netlist)
+
+# Floorplan targets and keep-out wiring on the last layout
+check-layout:
+	$(PYTHON) scripts/check_layout.py --def $(CHECK_LAYOUT)
+
+# A source macro turned with its pins to the west, and a wire across the keep-out on M3
+$(CHECKS)/bad/layout_faults.def: FORCE
+	@mkdir -p $(@D)
+	awk '/^DIEAREA/ { width = $$7; height = $$8 } \
+		index($$0, "- u_frame.u_src_mem0.u_ram fakeram7_256x256 ") { if (!sub(/ FN ;$$/, " N ;")) sub(/ N ;$$/, " FN ;") } \
+		$$0 == "END NETS" { printf "    - keepout_probe + ROUTED M3 ( %d %d ) ( %d %d ) ;\n", \
+			int(width * 0.3), int(height / 3), int(width * 0.7), int(height / 3) } \
+		{ print }' $(CHECK_LAYOUT) > $@
+
+check-layout-bad: $(CHECKS)/bad/layout_faults.def
+	$(call expect_failure,$(PYTHON) scripts/check_layout.py --def $< --figures $(CHECKS)/bad/layout.txt,layout)
+
+# SLVT share
+check-vt:
+	$(PYTHON) scripts/check_vt.py --netlist $(CHECK_LAYOUT)
+
+check-vt-bad:
+	$(call expect_failure,$(PYTHON) scripts/check_vt.py --netlist $(CHECK_CASES)/vt_slvt_heavy.v \
+		--figures $(CHECKS)/bad/vt.txt,vt)
+
+# Coefficient fetch bound
+check-fetch:
+	$(PYTHON) scripts/check_fetch.py --netlist $(CHECK_LAYOUT)
+
+# One more register between the macro of bank 3 and its read register, on bit 0
+FETCH_PIN := ( u_engine.g_bank\[3\].u_bank.u_ram.u_ram rd_out[0] )
+$(CHECKS)/bad/fetch_extra_register.def: FORCE
+	@mkdir -p $(@D)
+	PIN='$(FETCH_PIN)' awk '$$0 == "END COMPONENTS" { print "    - fetch_extra DFFHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" } \
+		(at = index($$0, ENVIRON["PIN"])) { $$0 = substr($$0, 1, at - 1) "( fetch_extra QN )" substr($$0, at + length(ENVIRON["PIN"])); found = 1 } \
+		$$0 == "END NETS" && found { print "    - fetch_extra_d " ENVIRON["PIN"] " ( fetch_extra D ) + USE SIGNAL ;" } \
+		{ print }' $(CHECK_LAYOUT) > $@
+	grep -q "fetch_extra_d" $@
+
+check-fetch-bad: $(CHECKS)/bad/fetch_extra_register.def
+	$(call expect_failure,$(PYTHON) scripts/check_fetch.py --netlist $< --figures $(CHECKS)/bad/fetch.txt,fetch)
+
+# Frame throughput from the full-frame run of the testbench
+check-frame-cycles:
+	$(PYTHON) scripts/check_frame_cycles.py
+
+check-frame-cycles-bad:
+	$(call expect_failure,$(PYTHON) scripts/check_frame_cycles.py --log $(CHECK_CASES)/frame_cycles_slow.log \
+		--figures $(CHECKS)/bad/frame_cycles.txt,frame_cycles)
+
+# Synthesized size against the plan
+check-size:
+	$(PYTHON) scripts/check_size.py --report $(BUILD)/synth/results.txt
+
+check-size-bad:
+	$(call expect_failure,$(PYTHON) scripts/check_size.py --report $(CHECK_CASES)/size_over_plan.txt \
+		--figures $(CHECKS)/bad/size.txt,size)
+
+FORCE:
