@@ -241,6 +241,12 @@ frame in order, n, starts as follows:
 A bypassed frame with an estimate holds its buffer in the correcting state
 until its last transfer, although nothing reads it.
 
+Sequence numbers are 16 bits wide, and a first-pass frame counts as started
+while the west number differs from the north number. The north order must
+therefore never fall 65,536 frames behind the west order (about 12 minutes
+at 90 frames/s); past that the numbers alias and the next north frame is
+taken as one whose first pass has not started.
+
 ``ENABLE`` takes effect at the next ``west_sof``, ``BYPASS`` at the next north
 frame. ``NORTH_EN`` gates ``north_ready`` at once and resets to 0, so after a
 core reset no north transfer is taken until software has restarted the DMA at

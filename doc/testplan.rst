@@ -54,7 +54,21 @@ Runs
 
 Walks start near the end of the frame, so that the engine finishes after a few
 pairs and its estimate words can be read back through the window:
-``WALK_START`` = 479 walks the last five pairs and 478 the last ten.
+``WALK_START`` = 479 walks the last five pairs and 478 the last ten. In cell row
+59 the lower zones have no weight (vu = 256), so lanes 0, 1, 4 and 5 reach no
+output there. A second walk in ``engine_walk`` starts at word 303, the last word
+of cell row 37, and runs into row 38. Word 303 gives the lower right zone the
+whole weight, word 304 nearly all of it to the lower left, and word 305 weighs all
+four zones. A core reset stops that walk after three words. The reset keeps the
+memories, so the three words are read back, and words not yet written are never
+compared.
+
+The grid of that walk is binned from a west pattern numbered 100 or more, whose
+I and Q stay in 0..2047, so its samples have a mean near 1,000. A low
+coefficient bit stuck in one lane then moves the cells by a few units, where a
+grid with a mean near 0 would cancel it out. The zones that the three words
+weigh get coefficients in -2048..2048, which keeps those cells clear of
+saturation.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +83,8 @@ pairs and its estimate words can be read back through the window:
      - Source grid read back: one word of every bin row, two slices each, so every word column and slice, and the two words of the extreme bins.
      - DR-3, DR-11
    * - engine_walk
-     - Window-loaded source grid and kernels, ``COMMIT_SOURCE``, a walk of the last ten pairs.
-     - Estimate words 478 and 479, word 477 untouched, 4,800 cycles a pair, PAIR_COUNT, FRAME_COUNT and buffer states after the walk.
+     - Window-loaded source grid and kernels, ``COMMIT_SOURCE``, a walk of the last ten pairs. Then the same grid walked again while a frame, cut in bin row 1 by an early ``west_sof``, and the frame it starts are binned into S1; that frame walked from word 303 and stopped by a core reset.
+     - Estimate words 478 and 479, word 477 untouched, 4,800 cycles a pair, PAIR_COUNT, FRAME_COUNT and buffer states after the walk. The S1 grid read back; estimate words 303 to 305, so every lane with a large weight and a walk across a cell row; the frame still running after word 303, which ends a cell row; buffer states during both walks.
      - DR-1, DR-3
    * - correct_frame
      - Window-loaded estimate, ``COMMIT_ESTIMATE``, a whole north frame with random gaps and east back-pressure.
@@ -93,8 +107,8 @@ pairs and its estimate words can be read back through the window:
      - East stream; pairing of north frames with estimates A and B; a frame kept when ENABLE clears during it; DROP_COUNT; west_ready.
      - DR-5, DR-9
    * - skip
-     - Two committed estimates; SKIP before and during a correction pass and while a frame is computed; SKIP swept across the first transfer of its frame.
-     - SKIP answers; the next north frame corrected with the next estimate; where SKIP and the first transfer meet, the east words follow the estimate that the answer implies.
+     - Two committed estimates; SKIP before and during a correction pass and while a frame is computed; SKIP swept across the first transfer of its frame; ``COMMIT_ESTIMATE`` swept across the ``west_sof`` of a discarded one-pixel frame, then raced in the same clk cycle after 16 such frames.
+     - SKIP answers; the next north frame corrected with the next estimate; where SKIP and the first transfer meet, the east words follow the estimate that the answer implies. The commit and the frame take a sequence number each, also when they meet in one cycle and the numbers pass 16.
      - DR-7
    * - extremes
      - Samples of -2048 and coefficients of -32768 over the last five pairs.
@@ -118,6 +132,15 @@ its own cells. DR-2 rests on the RTL's own assertion of the four-cycle fetch,
 which runs in every run that starts the engine. DR-12 and DR-15 are covered outside the
 testbench.
 
+The ``COMMIT_ESTIMATE`` race in ``skip`` is bisected on which of the two took
+number 0, as seen from a SKIP. The two clocks return to the same phase every
+least common multiple of their periods (2.17 us at 0.868 ns and 10 ns), and
+each race starts at such a point, so the same offset always meets the same
+edges. The last two offsets of the bisection lie less than a clk period apart.
+One of them puts the commit and the ``west_sof`` into the same cycle, and both
+are repeated after 16 discarded frames, where the next sequence number carries
+into bit 4.
+
 The full-frame run (``+test=full_frame``) is not one of the twelve. It loads
 the walk source grid and every coefficient, computes one whole frame from
 ``WALK_START`` = 0, compares all 480 estimate words and prints
@@ -136,8 +159,8 @@ line, and prints each run's verdict, wall time and cycle count::
     tests/run_bench.sh
     tests/run_bench.sh full_frame
 
-The twelve runs simulate about 3.3 million ``clk`` cycles and take about
-27 s together on one core, against the 40 s that sign-off allows. The
+The twelve runs simulate about 3.8 million ``clk`` cycles and take about
+30 s together on one core, against the 40 s that sign-off allows. The
 full-frame run simulates 13 million cycles and takes a few minutes.
 
 After a change to the model or to a stimulus formula, the case files are made
@@ -151,5 +174,8 @@ Not covered
   leaves open.
 * ``COMMIT_SOURCE`` in the same cycle as a ``west_sof``, and ``COMMIT_ESTIMATE``
   or ``SKIP`` as the engine finishes a frame, where the order is free.
+* 65,536 or more first-pass frames ahead of the north order. The specification
+  counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so
+  what the block does when the two orders are 65,536 apart is left open.
 * The saturation of ``DROP_COUNT`` and ``ERROR_COUNT``.
 * ``LANES`` = 4, which the testbench does not build.

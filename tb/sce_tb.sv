@@ -123,7 +123,7 @@ module sce_tb;
     limit_us = 0.0;
     case (test_name)
       "bin_frame":      limit_us = 1000.0;
-      "engine_walk":    limit_us = 1000.0;
+      "engine_walk":    limit_us = 1500.0;
       "correct_frame":  limit_us = 1500.0;
       "window":         limit_us = 1000.0;
       "resets":         limit_us = 1000.0;

@@ -1,14 +1,21 @@
 // West, north and east streams: stimulus patterns, drivers and monitors
 
 // Stimulus patterns, computed alike by tests/gen_cases.py. The first ten bins of bin row 0
-// sum to the smallest s18 value and the next ten to the largest.
+// sum to the smallest s18 value and the next ten to the largest. West patterns from
+// POSITIVE_PATTERNS on keep I and Q in 0..2047, so that their source grid has a large mean.
+localparam int POSITIVE_PATTERNS = 100;
+
 function automatic logic [23:0] west_pixel(int pattern, int x, int y);
   int i;
   int q;
+  int span;
+  int low;
   if (y < 8 && x < 80) return 24'h800800;
   if (y < 8 && x < 160) return 24'h7FF7FF;
-  i = (x * 5 + y * 9 + (x * y) % 61 + pattern * 37) % 4096 - 2048;
-  q = (x * 7 + y * 3 + (x * y) % 53 + pattern * 101) % 4096 - 2048;
+  span = (pattern >= POSITIVE_PATTERNS) ? 2048 : 4096;
+  low = (pattern >= POSITIVE_PATTERNS) ? 0 : -2048;
+  i = (x * 5 + y * 9 + (x * y) % 61 + pattern * 37) % span + low;
+  q = (x * 7 + y * 3 + (x * y) % 53 + pattern * 101) % span + low;
   return {q[11:0], i[11:0]};
 endfunction
 

@@ -7,6 +7,11 @@ localparam int WALK_EXTREME = 479;
 localparam int WALK_BOUNDARY = 478;
 localparam int BOUNDARY_FIRST_TRANSFER = 468 * WIDTH / 2;
 localparam int ESTIMATE_WORDS = 480;
+localparam int WALK_CROSS = 303;
+localparam int CROSS_WORDS = 3;
+localparam int WEST_CUT = 101;
+localparam int WEST_CROSS = 102;
+localparam int CROSS_CUT_PIXEL = 11 * WIDTH + 200;
 
 int source_sample_words [4] = '{0, 255, 256, 479};
 
@@ -169,6 +174,54 @@ task automatic test_engine_walk();
   check_walk_word(estimate, WALK_SHORT, ESTIMATE_A, "engine estimate");
   check_walk_word(estimate, WALK_SHORT + 1, ESTIMATE_A, "engine estimate");
   mem_check_word(5 + 2 * estimate, walk_word_address(WALK_SHORT - 1), marker, "word before the walk start");
+
+  test_cross_walk();
+endtask
+
+// In cell row 59 the lower zones weigh nothing, so a second walk covers the last word of
+// row 37 and the first two of row 38. Its grid is binned into S1 while S0 is computed, by a
+// frame that an early west_sof starts in bin row 1. A core reset ends the walk after three
+// words, and the memories are read back.
+task automatic test_cross_walk();
+  localparam int PAIRS_BEFORE = 2 * PAIRS - 5 * WALK_SHORT - 5 * WALK_EXTREME;
+  logic [31:0] status;
+
+  load_words("cross_source.hex", SOURCE_WORDS, SOURCE_B);
+  load_words("cross_estimate.hex", 512, ESTIMATE_B);
+  load_kernel_table("cross_kernels.hex");
+  load_flow("walk", 4);
+
+  // S0 computed again, into E0, while S1 takes the west frames
+  command(OP_SKIP, 0, ST_OK);
+  reg_write(REG_WALK_START, WALK_EXTREME);
+  command(OP_COMMIT_SOURCE, 0, ST_OK);
+  reg_write(REG_CTRL, ENABLE);
+  west_gap_percent = 1;
+  west_start(WEST_CUT, PIXELS, DEFECT_EARLY_SOF, CROSS_CUT_PIXEL, WEST_CROSS);
+  west_wait_pixels(CROSS_CUT_PIXEL + 1000);
+  check_flow(0);
+
+  // Kernels for the second walk go in while S1 is binned
+  wait_status(32'h0000_0200, 32'h0, 1000.0, 100000.0, "engine finishing walk word 479", status);
+  check_flow(1);
+  load_kernels();
+  reg_write(REG_WALK_START, WALK_CROSS);
+  west_wait_done();
+  wait_status(32'h0000_020C, 32'h0000_020C, 200.0, 20000.0, "engine taking source buffer 1", status);
+  check_flow(2);
+
+  // The word that ends cell row 37 must not end the frame
+  wait_pairs(PAIRS_BEFORE + 7, 1000.0, 1.0e5);
+  check_flow(2);
+  reg_expect(REG_FRAME_COUNT, 2, "FRAME_COUNT after walk word 303");
+
+  // Word 305 is written within 5,000 cycles of its last pair, word 306 not before three pairs later
+  wait_pairs(PAIRS_BEFORE + 5 * CROSS_WORDS + 2, 1000.0, 1.0e5);
+  core_reset(50.0);
+  check_flow(3);
+  check_source_rows(1, SOURCE_B, "frame binned into S1 after an early west_sof");
+  for (int i = WALK_CROSS; i < WALK_CROSS + CROSS_WORDS; i++)
+    check_walk_word(1, i, ESTIMATE_B, "walk across cell rows 37 and 38");
 endtask
 
 
@@ -710,12 +763,81 @@ task automatic skip_race(real delay_ns, output logic [7:0] status);
                      status, delay_ns, i, east_captured[i], east_table[table_base + i]));
 endtask
 
+// COMMIT_ESTIMATE against a discarded west frame. Each takes its own west sequence number, in
+// either order, and after RACE_FRAMES one-pixel frames those numbers carry into bit 4.
+localparam int RACE_FRAMES = 16;
+localparam int RING_PERIOD_PS = 10000;
+
+// clk and ring_clk come back to the same phase every least common multiple of their periods.
+// Races started at that point meet the same edges, so a bisection ends on the clk cycle in
+// which the commit arrives.
+task automatic align_clocks();
+  longint clk_ps;
+  longint a;
+  longint b;
+  longint rest;
+  longint common;
+  longint now_ps;
+
+  clk_ps = longint'(period_ns * 1000.0);
+  a = clk_ps;
+  b = RING_PERIOD_PS;
+  while (b != 0) begin
+    rest = a % b;
+    a = b;
+    b = rest;
+  end
+  common = clk_ps / a * RING_PERIOD_PS;
+  now_ps = longint'($realtime * 1000.0);
+  #(real'(common - now_ps % common) / 1000.0);
+endtask
+
+task automatic commit_race(real delay_ns, int frames, output bit sof_first);
+  logic [7:0] status;
+  logic [31:0] echo;
+  logic [31:0] value;
+
+  core_reset(20.0);
+  for (int i = 0; i < frames; i++) begin
+    west_start(90, 1);
+    west_wait_done();
+  end
+  align_clocks();
+
+  // The commit's last byte crosses the port 285 ns after this edge, the west_sof is offered delay_ns later
+  @(negedge ring_clk);
+  fork
+    begin
+      #200.0;
+      ring_access(CMD_REG_WRITE, REG_COMMAND, OP_COMMIT_ESTIMATE, status, echo);
+    end
+    begin
+      #(285.0 + delay_ns);
+      west_start(91, 1);
+    end
+  join
+  west_wait_done();
+  if (status != ST_OK)
+    fail($sformatf("COMMIT_ESTIMATE against a west_sof offered %0.2f ns after its last byte answered %0d", delay_ns, status));
+
+  // With no frames before, SKIP frees the estimate only where it took number 0
+  sof_first = 1'b0;
+  if (frames == 0) begin
+    command(OP_SKIP, 0, ST_OK);
+    reg_read(REG_STATUS, value);
+    if (value != 32'h0 && value != 32'h20) fail($sformatf("STATUS %08h after the SKIP of frame 0", value));
+    sof_first = (value == 32'h20);
+  end else begin
+    check_flow(7);
+  end
+endtask
+
 task automatic test_skip();
   load_words("estimate_a.hex", 512, ESTIMATE_A);
   load_words("estimate_b.hex", 512, ESTIMATE_B);
   load_east_table("east_a.hex", PARTIAL_TRANSFERS, CHECK_TABLE_A);
   load_east_table("east_b.hex", PARTIAL_TRANSFERS, CHECK_TABLE_B);
-  load_flow("skip", 7);
+  load_flow("skip", 8);
   load_estimate(0, 7, ESTIMATE_A);
   load_estimate(1, 7, ESTIMATE_B);
 
@@ -768,6 +890,29 @@ task automatic test_skip();
     end
     for (real delay = early - 0.75; delay <= late + 0.75; delay += 0.25) skip_race(delay, status);
     note($sformatf("SKIP and the first north transfer meet between %0.2f and %0.2f ns after the last byte", early, late));
+  end
+
+  // Bisection on the order of a COMMIT_ESTIMATE and a west_sof. The last two offsets lie less
+  // than a clk period apart, so one of them brings both into the same cycle, and that race
+  // runs again after RACE_FRAMES discarded frames.
+  begin
+    real early;
+    real late;
+    bit sof_first;
+    early = -40.0;
+    late = 60.0;
+    commit_race(early, 0, sof_first);
+    if (!sof_first) fail("COMMIT_ESTIMATE took number 0 although the west_sof came 40 ns before it");
+    commit_race(late, 0, sof_first);
+    if (sof_first) fail("a west_sof took number 0 although it came 60 ns after the COMMIT_ESTIMATE");
+    repeat (9) begin
+      commit_race((early + late) / 2.0, 0, sof_first);
+      if (sof_first) early = (early + late) / 2.0;
+      else late = (early + late) / 2.0;
+    end
+    commit_race(early, RACE_FRAMES, sof_first);
+    commit_race(late, RACE_FRAMES, sof_first);
+    note($sformatf("COMMIT_ESTIMATE and a west_sof meet between %0.2f and %0.2f ns after the last byte", early, late));
   end
 endtask
 
