@@ -446,10 +446,13 @@ task automatic reset_during_access(int kind, real offset_ns, real hold_ns, outpu
       answered = $realtime;
     end
     begin
+      // Reset edges land between clk edges, since an edge on both at once is a race
       #(215.0 + offset_ns);
+      @(negedge clk);
       rst_n = 1'b0;
       asserted = $realtime;
       #(hold_ns);
+      @(negedge clk);
       rst_n = 1'b1;
     end
   join
