@@ -2,10 +2,13 @@
 
 include tools/tools.mk
 
+SHELL := /bin/bash
+
 TOP := sce
 BUILD ?= build/sce
 LOGS := $(BUILD)/logs
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 RTL_PARAMETERS ?= LANES 8
 SLVT_LIMIT_PCT := 32
@@ -20,15 +23,26 @@ FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 PDN_DB := $(BUILD)/3_pdn.odb
 GPLACE_DB := $(BUILD)/4_gplace.odb
 PLACE_DB := $(BUILD)/5_place.odb
+CTS_DB := $(BUILD)/6_1_cts.odb
+GROUTE_DB := $(BUILD)/6_2_groute.odb
+ROUTE_DB := $(BUILD)/6_3_route.odb
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_GDS := $(BUILD)/6_final.gds
 CHECK_DEF ?= $(BUILD)/5_place.def
+MODES := func shift
+SIGNOFF_OUT ?= build/signoff/sce
+# The whole run took 37 minutes and about 10 GB on four cores
+SIGNOFF_JOBS ?= 4
 
 IMAGE_TOOL := openroad
 
-.PHONY: all synth floorplan pdn global-place place ci-flow ci-checks equivalence bumps check-floorplan early ci picture clean FORCE
+.PHONY: all synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
+	ci-flow ci-checks equivalence bumps check-sources check-floorplan own-checks early ci picture signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: place
+all: gds
 
 # Stage keys: hashes of each stage's inputs, rewritten only when they change. Stages
 # go by content, not dates, because the checkout is laid anew while build/ stays.
@@ -107,6 +121,71 @@ $(PLACE_DB): $(BUILD)/place.key
 	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/place.log >> $(BUILD)/5_place.summary.txt
 	@cat $(BUILD)/5_place.summary.txt
 
+# Clock tree, with setup and hold repaired against it at both corners
+cts: $(CTS_DB)
+$(BUILD)/cts.key: $(PLACE_DB) FORCE
+	$(call key,$(PLACE_DB) $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl flow/report.tcl,$(PNR_VERSION))
+$(CTS_DB): $(BUILD)/cts.key
+	env FLOW_DB=$(PLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
+	@grep -h "^Clock tree: [0-9]" $(LOGS)/cts.log
+	@cat $(BUILD)/6_1_cts.summary.txt
+
+# Global route, repair on its estimates, and fill
+global-route: $(GROUTE_DB)
+$(BUILD)/groute.key: $(CTS_DB) FORCE
+	$(call key,$(CTS_DB) $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl,$(PNR_VERSION))
+$(GROUTE_DB): $(BUILD)/groute.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(CTS_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
+	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/global_route.log | tail -2
+	@cat $(BUILD)/6_2_groute.summary.txt
+
+# Detailed route on the signal layers; the router must leave no violation
+route: $(ROUTE_DB)
+$(BUILD)/route.key: $(GROUTE_DB) FORCE
+	$(call key,$(GROUTE_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl,$(PNR_VERSION))
+$(ROUTE_DB): $(BUILD)/route.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(GROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/route.tcl,$(LOGS)/route.log)
+	@grep -h "^Route:" $(LOGS)/route.log
+	@if grep -q "^Route: [1-9]" $(LOGS)/route.log; then rm -f $@; exit 1; fi
+
+# Final database, DEF and netlist
+final: $(FINAL_DB)
+$(BUILD)/final.key: $(ROUTE_DB) FORCE
+	$(call key,$(ROUTE_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl,$(PNR_VERSION))
+$(FINAL_DB): $(BUILD)/final.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/final.tcl,$(LOGS)/final.log)
+
+# Timing on extracted parasitics, each mode at both corners
+reports: $(foreach mode,$(MODES),$(BUILD)/6_final.$(mode).txt)
+$(BUILD)/final_%.key: $(FINAL_DB) FORCE
+	$(call key,$(FINAL_DB) constraints/sce_$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/final_report.tcl,$(PNR_VERSION))
+$(BUILD)/6_final.%.txt: $(BUILD)/final_%.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/sce_$*.sdc FLOW_OUT=$@ \
+		$(call pnr_run,flow/final_report.tcl,$(LOGS)/final_$*.log)
+	@sed 's/^/$*: /' $@
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAMs stay black boxes
+PLATFORM_DIR = $(shell tclsh <<< 'source flow/settings.tcl; puts $$platform_dir')
+GDS_LEFS = $(shell tclsh <<< 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]')
+GDS_CELLS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+GDS_BLACK_BOXES = $(shell tclsh <<< 'source flow/settings.tcl; puts $$macro_masters')
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DB) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box $(GDS_BLACK_BOXES) --out $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -5 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@grep -h "^GDS:" $(LOGS)/gds.log
+
+# The feed points in the sign-off configuration must be those of this grid
+check-sources: $(BUILD)/power_sources.toml
+	@if ! cmp -s <(grep "^sources\." $<) <(grep "^sources\." $(SIGNOFF_CONFIG)); then \
+		echo "power.sources in $(SIGNOFF_CONFIG) differ from $<: copy them over"; exit 1; fi
+	@echo "power.sources in $(SIGNOFF_CONFIG) match the grid"
+
 # Supply bumps for the IR-drop model, as sign-off feed points
 bumps: $(BUILD)/power_sources.toml
 $(BUILD)/power_sources.toml: $(PDN_DB) $(FLOW_COMMON) flow/bumps.tcl
@@ -114,12 +193,18 @@ $(BUILD)/power_sources.toml: $(PDN_DB) $(FLOW_COMMON) flow/bumps.tcl
 		$(call pnr_run,flow/bumps.tcl,$(LOGS)/bumps.log)
 	@grep -h "^Bumps" $(LOGS)/bumps.log
 
-# Layout picture
+# Layout pictures, placed and routed
 picture: doc/layout_placed.png
 doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
 	env FLOW_DEF=$(BUILD)/5_place.def FLOW_IMAGE=$(BUILD)/5_place.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
 	cp $(BUILD)/5_place.png $@
+
+layout-picture: doc/layout.png
+doc/layout.png: $(FINAL_DB) flow/image.tcl
+	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$(BUILD)/6_final.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image_final.log 2>&1
+	cp $(BUILD)/6_final.png $@
 
 # Floorplan and scan targets on the placed DEF; a copy with a macro moved into the
 # keep-out must fail
@@ -136,6 +221,24 @@ check-floorplan: $(PLACE_DB)
 # Early sign-off: constraints and taps on the placed DEF
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF)
+
+# The project's own checks beside sign-off
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+else
+own-checks: check-floorplan
+endif
+
+# Sign-off: every stage from a clean build folder to GDS, then the sign-off run and
+# the own checks. Its failures are the next work, listed in signoff/pending.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds bumps reports layout-picture
+	$(MAKE) check-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:

@@ -19,8 +19,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Core domain ports and chains 0 to 6
-set core_in [get_ports {west_valid west_data[*] west_sof west_eol north_valid north_data[*] east_ready rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Core domain ports and chains 0 to 6. The resets take no tester delay: they are
+# asynchronous, and the crossing bound of one core period covers all their paths.
+set core_in [get_ports {west_valid west_data[*] west_sof west_eol north_valid north_data[*] east_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports {west_ready north_ready east_valid east_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -28,7 +29,7 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Ring domain ports and chain 7
-set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[7]}]
+set ring_in [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
 set_input_delay {*}$ring -max 4000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]

@@ -1,7 +1,10 @@
-# Placed timing, area and congestion
+# Timing, area and congestion of a stage
 
 set reports [file rootname $::env(FLOW_OUT)]
-estimate_parasitics -placement
+if {![info exists report_parasitics]} {
+  set report_parasitics -placement
+}
+estimate_parasitics $report_parasitics
 
 set summary [open $reports.summary.txt w]
 if {[info exists unrepaired_wns]} {
@@ -28,6 +31,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} continue
   incr cells
@@ -48,4 +52,6 @@ report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $repor
 report_design_area > $reports.area.txt
 
 # Congestion from a global route of the placed cells
-global_route -allow_congestion -verbose -congestion_report_file $reports.congestion.rpt
+if {$report_parasitics eq "-placement"} {
+  global_route -allow_congestion -verbose -congestion_report_file $reports.congestion.rpt
+}

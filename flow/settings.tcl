@@ -69,11 +69,17 @@ set signal_top_layer M7
 set supply_layers {M1 M2 M8 M9}
 
 # Power grid
+# M8 straps narrow and close, so that each rail meets a stack of its own net every
+# 2.7 um; M9 straps wide, to spread the bumps' current
 set rail_width 0.018
-set strap_width 1.6
-set strap_pitch 5.4
+set strap_width 0.8
+set strap_pitch 2.7
+set top_strap_width 1.6
 set top_strap_pitch 5.4
+set stack_cuts 4
+set stack_cut_pitch 0.078
 set strap_cut_pitch 0.114
+set macro_stack_cuts 4
 set bump_size 16.0
 set bump_pitch 50.0
 
@@ -86,3 +92,23 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 # Placement
 set place_density 0.62
 set place_repair_timing 1
+
+# Clock tree
+set clock_ports {clk ring_clk}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 25
+set cts_sink_slew 50
+set macro_clock_pins {clk rclk wclk}
+set port_buffer BUFx2_ASAP7_75t_L
+set static_inputs {scan_en test_mode}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Hold on routed estimates read up to 16 ps better than on extracted wires at the
+# SRAM inputs, whose own hold time is 50 ps
+set hold_margin 25
+set setup_margin 5
+
+# Routing
+set route_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set fill_cells [concat {*}[lmap vt {L SL R} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt }]]

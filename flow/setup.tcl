@@ -21,7 +21,14 @@ if {[info exists ::env(FLOW_DB)]} {
   link_design $::env(FLOW_TOP)
 }
 
+# Behind the tree, port budgets count from the registers' mean clock arrival
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
