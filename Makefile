@@ -38,7 +38,7 @@ SIGNOFF_JOBS ?= 4
 IMAGE_TOOL := openroad
 
 .PHONY: all synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
-	ci-flow ci-checks equivalence bumps check-sources check-floorplan own-checks early ci picture signoff clean FORCE
+	ci-flow ci-checks equivalence bumps views check-sources check-floorplan own-checks early ci picture signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -186,6 +186,23 @@ check-sources: $(BUILD)/power_sources.toml
 		echo "power.sources in $(SIGNOFF_CONFIG) differ from $<: copy them over"; exit 1; fi
 	@echo "power.sources in $(SIGNOFF_CONFIG) match the grid"
 
+# Hand-off views: each corner's timing model in a session of its own, from the
+# constraints without the board's driving cell
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc
+$(VIEWS)/sce_func_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/sdc_for_views.py $(FUNC_SDC) $@
+$(VIEWS)/sce_%.lib: $(FINAL_DB) $(VIEWS)/sce_func_views.sdc flow/views.tcl flow/settings.tcl
+	env FLOW_VIEW_CORNER=$* FLOW_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS)/sce_func_views.sdc FLOW_OUT=$(VIEWS) \
+		$(call pnr_run,flow/views.tcl,$(LOGS)/views_$*.log)
+$(VIEWS)/sce_ff.lib: $(VIEWS)/sce_ss.lib
+$(VIEWS)/sce.gds: $(FINAL_GDS)
+	cp $< $@
+$(VIEWS)/sce_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Supply bumps for the IR-drop model, as sign-off feed points
 bumps: $(BUILD)/power_sources.toml
 $(BUILD)/power_sources.toml: $(PDN_DB) $(FLOW_COMMON) flow/bumps.tcl
@@ -236,13 +253,13 @@ signoff:
 	$(MAKE) gds bumps reports layout-picture
 	$(MAKE) check-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -37,8 +37,9 @@ set floorplan_utilization 0.52
 set floorplan_aspect 1.25
 set floorplan_margin_y 1.08
 set floorplan_margin_x [expr {$floorplan_margin_y * $floorplan_aspect}]
-# Outline frozen at RTL freeze, as {width height}; empty follows synthesis
-set floorplan_outline {}
+# Outline frozen at RTL freeze, as {width height}: 4,902 um2 of cells and 25,434 um2
+# of macros at 52% give a core of 270.0 x 216.0 um. Empty would follow synthesis.
+set floorplan_outline {272.700 218.160}
 set keepout_share 0.06
 set keepout_centre_y 0.333333
 set keepout_layers {M1 M2 M3 M4 M5}
