@@ -125,7 +125,9 @@ def main():
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
             max(row[1] for row in rows) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in components.values())
+    # Fill and decap cells of a routed layout take up the free rows and are left out
+    used = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in components.values()
+               if not re.match(r"(FILLER|DECAP)", c["master"]) and "SPACER" not in masters[c["master"]]["class"])
     utilization = used / core_area
     start = float(settings["floorplan_utilization"])
     notes.append(f"utilization {100 * utilization:.1f}% of the core (started at {100 * start:.0f}%)")
@@ -232,7 +234,8 @@ def main():
     net_of = {}
     for item in found.get("NETS", []):
         name = item.split()[1]
-        members = re.findall(r"\( (\S+) (\S+) \)", item)
+        # Routing points follow "+ ROUTED" and look like pins, so read only the head
+        members = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", item)[0])
         nets[name] = members
         for inst, pin in members:
             net_of[(inst, pin)] = name
