@@ -359,7 +359,12 @@ Floorplan
 
 The outline is a rectangle of 1.25:1 at 52% starting utilization (standard
 cells and macros over the core), fixed at RTL freeze from the synthesized
-area. The pixel die's TSV field is a keep-out whose sides are sqrt(0.06) of
+area. The RTL was frozen with ``LANES`` = 8 at 32,681 synthesized cells
+(7,403 registers), whose 4,902 um2 of logic and 25,434 um2 of macros need
+a core of 58,338 um2 at 52%. On the row and site grid that is a core of
+270.0 x 216.0 um in a die of 272.70 x 218.16 um (59,492 um2), with 1.35 um
+and 1.08 um margins. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test. The pixel die's TSV field is a keep-out whose sides are sqrt(0.06) of
 the die's (6% of the outline, same aspect ratio), centred left to right with
 its centre one third of the die height above the south edge. It takes no
 cells, macros or M1 to M5 wiring.

@@ -13,8 +13,15 @@ R01   synthesis            32,772 (L=8)   +1 (est.)  n/a        n/a       n/a   
                            25,284 (L=4)   +5 (est.)                                      28,858
 R02   placement            n/a            -333       n/a        n/a       0        n/a   n/a          r02_port_paths.rst
 R03   placement            35,991         +15.6      0          -8.1      0        n/a   31,387       r03_first_placement.rst
+R04   route, GDS           n/a            +20.6      0          +4.1      0        0     31,865       r04_first_route.rst
+R05   route, GDS (3 grids) n/a            +13.8      0          n/a       0        0     n/a          r05_ir_drop.rst
+R06   route, GDS           n/a            +13.8      0          +18.5     0        0     n/a          r06_grid_and_buffers.rst
+R07   sign-off             44,709         +28.5      0          +1.7      0        2195  31,797       r07_first_signoff.rst
+R08   sign-off             44,497         +30.7      0          +5.8      0        0     31,792       r08_signoff.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
-Cells count every instance but the macros, and area counts the cells and
-the 25,434 um2 of macros. Overflow is the global router's, DRC the
-router's own markers.
+Cells count every instance but the macros, fill, taps and decaps, and area
+counts the cells and the 25,434 um2 of macros. Overflow is the global
+router's. DRC is the router's own markers for flow runs, and the markers
+that the sign-off deck judges for sign-off runs. Sign-off runs are named by
+their output folder under ``build/signoff``.

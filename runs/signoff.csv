@@ -1,0 +1,15 @@
+name,figure,value
+sce,bench_pair_cycles,4800
+sce,cell_area_um2,6357.58
+sce,core_area_um2,58320
+sce,die_area_um2,59492.2
+sce,excepted_endpoints,400
+sce,exceptions,10
+sce,hold_slack_ns,0.005779
+sce,max_delays_ns,0.868
+sce,period_ns,0.868
+sce,power_mw,129.09
+sce,setup_slack_ns,0.030688
+sce,synth_cells,32664
+sce,timed_endpoints,34960
+sce,wire_length_um,539342
