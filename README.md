@@ -41,6 +41,23 @@ specified estimates, so timing, power and IR figures are estimates.
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers (124 of 616 windows sampled), LVS clean | R08 |
 | Size | about 50,000 cells | 32,681 synthesized, 44,497 placed | R01, R08 |
 
+## Known limits
+
+- The sign-off DRC deck samples 124 of the die's 616 windows; other draws
+  (`--seed`) have not been run.
+- The sign-off workload keeps the MAC lanes nearly idle. A vectorless
+  estimate with every lane busy gives 3.1% (VDD) and 3.9% (VSS) of drop in
+  the rows beside the keep-out, where no bump may sit (R05).
+- The bench builds `LANES` = 8 only, so the LANES = 4 frame-discard rule is
+  checked in the reference model, not in RTL simulation.
+- West and north sequence numbers are 16 bits: the north order must not
+  fall 65,536 frames behind (specification, Frame flow).
+- Three mutants survive because no output can show them (doc/testplan.rst),
+  and the sign-off RTL check rests 581 of 24,895 compare points on random
+  cycles rather than a proof.
+- The twelve bench runs take 26 to 38 s together, close to the 40 s limit
+  on a loaded machine.
+
 ## Running it
 
 The project needs the installed ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
