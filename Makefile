@@ -199,9 +199,12 @@ $(VIEWS)/sce_%.lib: $(FINAL_DB) $(VIEWS)/sce_func_views.sdc flow/views.tcl flow/
 $(VIEWS)/sce_ff.lib: $(VIEWS)/sce_ss.lib
 $(VIEWS)/sce.gds: $(FINAL_GDS)
 	cp $< $@
-$(VIEWS)/sce_shift.sdc: $(SHIFT_SDC)
+$(VIEWS)/sce_shift_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON) scripts/sdc_for_views.py $(SHIFT_SDC) $@
+$(VIEWS)/sce_shift.sdc: $(FINAL_DB) $(VIEWS)/sce_shift_views.sdc flow/views.tcl flow/settings.tcl
+	env FLOW_VIEW_CORNER=ss FLOW_VIEW_SDC=sce_shift.sdc FLOW_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS)/sce_shift_views.sdc FLOW_OUT=$(VIEWS) \
+		$(call pnr_run,flow/views.tcl,$(LOGS)/views_shift.log)
 
 # Supply bumps for the IR-drop model, as sign-off feed points
 bumps: $(BUILD)/power_sources.toml

@@ -22,10 +22,12 @@ View                Contents
 ``sce_ff.lib``      timing model at FF, written in a session of its own
 ``sce.v``           final netlist, scan chains included
 ``sce_ss.spef``     parasitics at the slow corner (and ``sce_ff.spef``)
-``sce_func.sdc``    constraints of the functional mode, and ``sce_shift.sdc``
+``sce_func.sdc``    constraints of each mode as read, with ``sce_shift.sdc``
 =================== =============================================================
 
-The timing models carry the same port budgets as the constraints. Port
+The timing models and the written constraints leave out the board's
+driving cell, which the top replaces with its own drivers. The timing
+models carry the same port budgets as the constraints. Port
 delays count from the mean clock arrival at the block's registers, so the
 top must balance its own tree to that latency (reported in the runs table).
 

@@ -21,6 +21,12 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
+# Another mode's constraints only, as read
+if {[info exists ::env(FLOW_VIEW_SDC)]} {
+  write_sdc $out/$::env(FLOW_VIEW_SDC)
+  exit
+}
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/sce_$corner.spef
 write_timing_model -library_name sce_$corner $out/sce_$corner.lib
