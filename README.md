@@ -20,7 +20,7 @@ twice the specification's plan of about 50,000.
 
 ## Targets
 
-Figures name the run that made them (`runs/README.rst`). The SRAMs have
+Figures name the run that made them, as listed in the runs table under `runs/`. The SRAMs have
 typical-only timing views (derated 10%) and no power model beyond the
 specified estimates, so timing, power and IR figures are estimates.
 
@@ -52,7 +52,7 @@ specified estimates, so timing, power and IR figures are estimates.
   checked in the reference model, not in RTL simulation.
 - West and north sequence numbers are 16 bits: the north order must not
   fall 65,536 frames behind (specification, Frame flow).
-- Three mutants survive because no output can show them (doc/testplan.rst),
+- Three mutants survive because no output can show them (see the test plan),
   and the sign-off RTL check rests 581 of 24,895 compare points on random
   cycles rather than a proof.
 - The twelve bench runs take 26 to 38 s together, close to the 40 s limit
