@@ -18,6 +18,7 @@ R05   route, GDS (3 grids) n/a            +13.8      0          n/a       0     
 R06   route, GDS           n/a            +13.8      0          +18.5     0        0     n/a          r06_grid_and_buffers.rst
 R07   sign-off             44,709         +28.5      0          +1.7      0        2195  31,797       r07_first_signoff.rst
 R08   sign-off             44,497         +30.7      0          +5.8      0        0     31,792       r08_signoff.rst
+R09   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r09_signoff_pass.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 Cells count every instance but the macros, fill, taps and decaps, and area

@@ -11,12 +11,12 @@ coefficient crossbar above the pixel die's TSV field.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off yet.** The last whole sign-off run (R08) passed
-all 28 design checks and failed only its record check, on a pending row that
-its own `--record` had made obsolete. The row is gone, and a repeat of the
-whole run without `--record` (R09) is the sign-off; see `runs/`. One
-project item stays in `signoff/pending`: the locked cell count of 100,000 is
-twice the specification's plan of about 50,000.
+**Status: SIGNOFF PASS.** The whole sign-off run R09 passed all 29
+applicable checks on the layout that `make signoff` rebuilt from an empty
+build folder, and the project's own checks passed on the same build (R08).
+One project item stays in `signoff/pending`: the locked limits give a
+planned size of 100,000 cells, twice the specification's plan of about
+50,000, and our own size check holds the specification's figure instead.
 
 ## Targets
 
@@ -26,20 +26,20 @@ specified estimates, so timing, power and IR figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +30.7 ps (TT +156.0, FF +208.3) | R08 |
-| Hold at SS and FF, 8 ps | slack >= 0 | SS +18.4 ps, FF +5.8 ps | R08 |
-| Ring clock and scan shift | 10 ns | shift setup +627.2 ps at SS, hold +5.8 ps at FF | R08 |
-| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 22 ps | R08 |
-| Throughput, cycles between pair results | 4,800 | 4,800 | bench `workload`, R08 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +30.7 ps (TT +156.0, FF +208.3) | R09 |
+| Hold at SS and FF, 8 ps | slack >= 0 | SS +18.4 ps, FF +5.8 ps | R09 |
+| Ring clock and scan shift | 10 ns | shift setup +627.2 ps at SS, hold +5.8 ps at FF | R09 |
+| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 22 ps | R09 |
+| Throughput, cycles between pair results | 4,800 | 4,800 | bench `workload`, R09 |
 | Cycles per complex frame | at most 11,525,000 | 11,521,025 | full-frame run, R08 |
 | Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes | own check `fetch`, R08 |
-| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 53.8% placed, 54.9% routed | R03, R08 |
+| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 53.8% placed, 54.9% routed | R03, R09 |
 | TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire | own check `layout`, R08 |
-| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | R08 |
-| Static IR drop, per rail | at most 3% | 0.84% on the workload (vectorless estimate 3.9% beside the keep-out) | R08, R05 |
+| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | R09 |
+| Static IR drop, per rail | at most 3% | 0.84% on the workload (vectorless estimate 3.9% beside the keep-out) | R09, R05 |
 | SLVT share | at most 32% of cells | 10.8% | own check `vt`, R08 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers (124 of 616 windows sampled), LVS clean | R08 |
-| Size | about 50,000 cells | 32,681 synthesized, 44,497 placed | R01, R08 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers (124 of 616 windows sampled), LVS clean | R09 |
+| Size | about 50,000 cells | 32,681 synthesized, 44,497 placed | R01, R09 |
 
 ## Known limits
 
