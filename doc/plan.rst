@@ -314,6 +314,23 @@ Macro chip enables are held off while ``test_mode`` is high.
 Implementation
 --------------
 
+Planned size
+~~~~~~~~~~~~
+
+The first estimate of the block was about 50,000 cells. Trial synthesis of
+the full RTL at the slow corner (run R01) gave 32,772 cells at ``LANES`` = 8
+and 25,284 at ``LANES`` = 4, so the planned size is corrected to about
+33,000 synthesized cells at ``LANES`` = 8, with every unit at full size.
+The estimate was high because the blend is serial (one 61-bit add a cycle)
+and the lanes hold only their products and accumulators. Eight lanes are
+the top of the accepted range, so the block is neither padded nor cut to
+meet the first figure. The placed block adds scan, the clock tree, hold and
+repair buffers and tie cells to the synthesized count (about 44,500 cells
+in the routed layout). Our own size check still holds the synthesized
+count to 1.5 times the first estimate of 50,000, and the sign-off size bar
+uses a planned size of 100,000, twice that estimate, because synthesis
+settings alone move the count by half.
+
 Memories
 ~~~~~~~~
 

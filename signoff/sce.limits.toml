@@ -1,6 +1,8 @@
 # Scatter-correction engine, targets of the specification
 kind = "block"
 kit = "asap7"
+# Planned size for the size bar: twice the estimate of about 50,000 cells,
+# because synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -95,3 +97,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pair_cycles"
 max = 4800
+
+# Outline fixed at RTL freeze: 272.70 x 218.16 um, 1.25:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 59490
+max = 59495

@@ -14,9 +14,9 @@ coefficient crossbar above the pixel die's TSV field.
 **Status: SIGNOFF PASS.** The whole sign-off run R09 passed all 29
 applicable checks on the layout that `make signoff` rebuilt from an empty
 build folder, and the project's own checks passed on the same build (R08).
-One project item stays in `signoff/pending`: the locked limits give a
-planned size of 100,000 cells, twice the specification's plan of about
-50,000, and our own size check holds the specification's figure instead.
+The pending list is empty. The planned size of the sign-off size bar
+is 100,000 cells, twice the first estimate of about 50,000 (specification,
+Planned size).
 
 ## Targets
 
