@@ -38,7 +38,7 @@ SIGNOFF_JOBS ?= 4
 IMAGE_TOOL := openroad
 
 .PHONY: all synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
-	ci-flow ci-checks equivalence bumps views check-sources check-floorplan own-checks early ci picture signoff clean FORCE
+	ci-flow ci-checks model-tests equivalence bumps views check-sources check-floorplan own-checks early ci picture signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -260,8 +260,12 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Reference model unit tests
+model-tests:
+	$(PYTHON) -m unittest tests/test_model.py
+
 # Continuous integration
-ci:
+ci: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence

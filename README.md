@@ -70,7 +70,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from a fresh checkout |
-| `make ci` | sign-off `lock,design,bench,mutants,coverage`; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check |
+| `make ci` | the reference model's unit tests; sign-off `lock,design,bench,mutants,coverage`; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check |
 | `make gds` | every stage to the routed, merged GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
