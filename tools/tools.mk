@@ -24,6 +24,11 @@ pnr_run = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 
 PNR_NOTHING_FOUND := STA-[0-9]+\].*(not found|does nothing)
 PNR_CONGESTION := GRT-9011|^Total +[0-9]
 
+# Testbench runs outside sign-off, four-state: EXTRA_OPTIONS PLUSARGS LOG
+BENCH_SIM_TOOL := poppy
+BENCH_SIM_VERSION = $(shell $(BENCH_SIM_TOOL) --version 2>/dev/null)
+bench_sim_run = $(BENCH_SIM_TOOL) sim -f tools/bench_poppy.f $(1) --top sce_tb --seed 1 $(2) > $(3) 2>&1
+
 # Equivalence of the last netlist of the flow with the RTL
 EQ_TOOL := eqcheck
 EQ_VERSION = $(shell $(EQ_TOOL) --version 2>/dev/null)
@@ -37,3 +42,4 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
 	@$(EQ_TOOL) --version | head -1
+	@$(BENCH_SIM_TOOL) --version
