@@ -19,10 +19,14 @@ R06   route, GDS           n/a            +13.8      0          +18.5     0     
 R07   sign-off             44,709         +28.5      0          +1.7      0        2195  31,797       r07_first_signoff.rst
 R08   sign-off             44,497         +30.7      0          +5.8      0        0     31,792       r08_signoff.rst
 R09   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r09_signoff_pass.rst
+R10   power, IR (busy)     44,497         n/a        n/a        n/a       n/a      n/a   n/a          r10_busy_workload.rst
+R11   two builds, GDS      44,497         +23.7 (f)  0          +13.3 (f) 0        0     n/a          r11_repeatability.rst
+R12   DRC, 2 draws         44,497         n/a        n/a        n/a       n/a      0     n/a          r12_drc_draws.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 Cells count every instance but the macros, fill, taps and decaps, and area
 counts the cells and the 25,434 um2 of macros. Overflow is the global
 router's. DRC is the router's own markers for flow runs, and the markers
 that the sign-off deck judges for sign-off runs. Sign-off runs are named by
-their output folder under ``build/signoff``.
+their output folder under ``build/signoff``. Figures marked (f) come from
+the flow's own final report, not from sign-off.
