@@ -38,7 +38,7 @@ SIGNOFF_JOBS ?= 4
 IMAGE_TOOL := openroad
 
 .PHONY: all synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
-	ci-flow ci-checks model-tests equivalence bumps views check-sources check-floorplan own-checks early ci picture signoff clean FORCE
+	ci-flow ci-checks model-tests equivalence bumps views pin-map check-sources check-floorplan own-checks early ci picture signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -189,7 +189,15 @@ check-sources: $(BUILD)/power_sources.toml
 # Hand-off views: each corner's timing model in a session of its own, from the
 # constraints without the board's driving cell
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc
+views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv
+$(VIEWS)/sce_pins.csv: $(FINAL_DEF) scripts/pin_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_map.py --def $(FINAL_DEF) --out $@ --summary $(VIEWS)/sce_pins.txt
+
+# Pin map for the integration notes, from the routed layout
+pin-map: doc/pin_map.csv
+doc/pin_map.csv: $(VIEWS)/sce_pins.csv
+	cp $< $@
 $(VIEWS)/sce_func_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/sdc_for_views.py $(FUNC_SDC) $@
@@ -264,9 +272,24 @@ signoff:
 model-tests:
 	$(PYTHON) -m unittest tests/test_model.py
 
+# Testbench built with LANES = 4, outside the sign-off runs
+LANES4_BENCH := build/lanes4_bench
+LANES4_RUNS := lanes_walk lanes_flow
+.PHONY: bench-lanes4
+bench-lanes4:
+	@mkdir -p $(LANES4_BENCH)
+	@status=0; for run in $(LANES4_RUNS); do \
+		log=$(LANES4_BENCH)/$$run.log; SECONDS=0; \
+		$(call bench_sim_run,+define+SCE_TB_LANES=4,+test=$$run +period_ns=0.868,$$log); \
+		if grep -qx 'BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|Error|Assertion failed' $$log; then \
+			verdict=pass; else verdict=FAIL; status=1; fi; \
+		echo "$$run: $$verdict after $$SECONDS s, $$(grep -h -m1 -E 'done after|BENCH FAIL|Error' $$log)"; \
+	done; exit $$status
+
 # Continuous integration
 ci: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	$(MAKE) bench-lanes4
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -60,15 +60,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=bin_frame",
       "+test=engine_walk",
-      "+test=correct_frame",
       "+test=window",
       "+test=resets",
       "+test=malformed",
       "+test=frame_flow",
       "+test=skip",
-      "+test=extremes",
       "+test=frame_boundary",
       "+test=workload",
       "+test=ring"

@@ -64,7 +64,7 @@ First review
      - minor
      - With 4 lanes the west port stalled instead of serving 45 frames/s.
      - Covered by the discard rule of DR-5 and the LANES = 4 rule of R2-5.
-     - ``frame_flow``; model test of the LANES = 4 rule
+     - ``frame_flow``; model test of the LANES = 4 rule; ``lanes_flow`` of the four-lane build (``make bench-lanes4``)
    * - DR-10
      - minor
      - A registered ``west_ready`` took one transfer at the edge where reset took hold.
@@ -74,7 +74,7 @@ First review
      - minor
      - Accumulator width was argued one bit short.
      - Text corrected: 40 bits needed, 44 built.
-     - ``extremes``; model test
+     - ``engine_walk``, ``workload``; model test
    * - DR-12
      - minor
      - The row-sum macro has separate read and write clocks.
@@ -89,7 +89,7 @@ First review
      - minor
      - The upsampling window spans two words of a row seven times a row.
      - The previous word of each row is kept in a register.
-     - ``correct_frame``
+     - ``skip``
    * - DR-15
      - minor
      - The plan placed zone-frame changes on even columns.
@@ -132,4 +132,4 @@ Second review
      - serious
      - With 4 lanes, taking any frame that found a free buffer accepted 0, 1, 3, 5, ..., not the every other frame that the SoC returns.
      - With LANES = 4, the frame after each accepted one is discarded.
-     - model test of the LANES = 4 rule; not simulated in RTL, since the bench builds LANES = 8 only
+     - model test of the LANES = 4 rule; ``lanes_flow`` and ``lanes_walk`` of the four-lane build (``make bench-lanes4``)

@@ -33,7 +33,7 @@ West and north pixels come from integer formulas that ``tests/gen_cases.py``
 computes as well, so only results are kept in ``tests/cases/``. Memories are
 loaded through the window; a run never relies on a word it did not write,
 because gate-level simulation starts them at random. A ring access costs
-about 240 ``clk`` cycles, so the bench sends only the slices of a word that
+about 230 ``clk`` cycles, so the bench sends only the slices of a word that
 differ from what the staging register already holds, and the generator makes
 consecutive words differ in a few slices. A kernel load writes only the
 coefficients that the checked pairs read. Frame-flow checkpoints
@@ -78,21 +78,13 @@ saturation.
      - Drives
      - Checks
      - Review
-   * - bin_frame
-     - One whole first-pass frame with gaps; its first twenty bins sum to the s18 limits.
-     - Source grid read back: one word of every bin row, two slices each, so every word column and slice, and the two words of the extreme bins.
-     - DR-3, DR-11
    * - engine_walk
-     - Window-loaded source grid and kernels, ``COMMIT_SOURCE``, a walk of the last ten pairs. Then the same grid walked again while a frame, cut in bin row 1 by an early ``west_sof``, and the frame it starts are binned into S1; that frame walked from word 303 and stopped by a core reset.
-     - Estimate words 478 and 479, word 477 untouched, 4,800 cycles a pair, PAIR_COUNT, FRAME_COUNT and buffer states after the walk. The S1 grid read back; estimate words 303 to 305, so every lane with a large weight and a walk across a cell row; the frame still running after word 303, which ends a cell row; buffer states during both walks.
-     - DR-1, DR-3
-   * - correct_frame
-     - Window-loaded estimate, ``COMMIT_ESTIMATE``, a whole north frame with random gaps and east back-pressure.
-     - All 153,600 east words, so every word boundary of every pixel row; buffer states before, during and after.
-     - DR-3, DR-14
+     - A window-loaded grid of -2048 samples with coefficients of -32768, ``COMMIT_SOURCE``, a walk of the last five pairs. Meanwhile a frame, cut in bin row 1 by an early ``west_sof``, and the frame it starts are binned into S1, and the kernels of the second walk go in; that frame is walked from word 303 and stopped by a core reset.
+     - Source words 0, 255, 256 and 479 read back; estimate word 479, where every cell saturates; word 478 untouched; SEQUENCE after the commit, 4,800 cycles a pair, PAIR_COUNT, FRAME_COUNT and buffer states during and after the first walk. The S1 grid read back; estimate words 303 to 305, so every lane with a large weight and a walk across a cell row; the frame still running after word 303, which ends a cell row; buffer states during the second walk.
+     - DR-1, DR-3, DR-11
    * - window
      - Three words of each of the 17 macros, every slice; accesses while binning, the engine and the correction pass own the memories.
-     - Readback; staging across words and macros; three separate staging registers; BUSY with no effect and staged slices kept; BAD_ADDRESS.
+     - Readback; staging across words and macros; three separate staging registers; BUSY with no effect and staged slices kept; BAD_ADDRESS; STATUS and SEQUENCE while the first frame after reset is binned into S0.
      - DR-3
    * - resets
      - Core reset with binning, engine and correction busy; ring resets in a request, in the crossing, in a response and while forwarding; core reset swept across a read, a register write and a ``COMMAND`` write.
@@ -107,21 +99,17 @@ saturation.
      - East stream; pairing of north frames with estimates A and B; a frame kept when ENABLE clears during it; DROP_COUNT; west_ready.
      - DR-5, DR-9
    * - skip
-     - Two committed estimates; SKIP before and during a correction pass and while a frame is computed; SKIP swept across the first transfer of its frame; ``COMMIT_ESTIMATE`` swept across the ``west_sof`` of a discarded one-pixel frame, then raced in the same clk cycle after 16 such frames.
-     - SKIP answers; the next north frame corrected with the next estimate; where SKIP and the first transfer meet, the east words follow the estimate that the answer implies. The commit and the frame take a sequence number each, also when they meet in one cycle and the numbers pass 16.
-     - DR-7
-   * - extremes
-     - Samples of -2048 and coefficients of -32768 over the last five pairs.
-     - Estimate word 479, where every cell saturates.
-     - DR-11
+     - A whole-frame estimate in E1 and estimate A in E0, both committed; SKIP before and during a correction pass and while a frame is computed; the north frame after the SKIP corrected in full, with random gaps and east back-pressure; SKIP swept across the first transfer of its frame; ``COMMIT_ESTIMATE`` swept across the ``west_sof`` of a discarded one-pixel frame, then raced in the same clk cycle after 16 such frames.
+     - SKIP answers; all 153,600 east words of the north frame after the SKIP, so every word boundary of every pixel row, and buffer states before, during and after it; where SKIP and the first transfer meet, the east words follow the estimate that the answer implies. The commit and the frame take a sequence number each, also when they meet in one cycle and the numbers pass 16.
+     - DR-3, DR-7, DR-14
    * - frame_boundary
      - Two window-loaded frames back to back, each walked from word 478; a north frame while the second is computed.
-     - End of frame A, buffer swap and start of frame B within 5,000 cycles; east words of pixel rows 468 to 479 against estimate A (cell row 58 and row 59 up to the walk start are loaded through the window beforehand); estimate words of both frames; FRAME_COUNT and PAIR_COUNT.
+     - End of frame A, buffer swap and start of frame B within 5,000 cycles; east words of pixel rows 468 to 479 against estimate A (cell row 58 and row 59 up to the walk start are loaded through the window beforehand); estimate words of both frames, those of frame B while the north frame runs; FRAME_COUNT and PAIR_COUNT.
      - DR-8
    * - workload
-     - Binning, engine and correction pass at once.
-     - ``FIGURE pair_cycles``, exactly 4,800; east words.
-     - DR-13
+     - A binned full-range frame walked from word 243 with full-range coefficients, while the next frame is binned and north frame 0 is corrected; a core reset ends it. The first twenty bins of the binned frame sum to the s18 limits.
+     - ``FIGURE pair_cycles``, exactly 4,800, over eight pairs with all three units busy; buffer states before and during those pairs; east words of pixel rows 0 to 11; estimate words 243 and 244; the binned grid read back after the reset, one word of every bin row with two slices each, so every word column and slice, and the two words of the extreme bins.
+     - DR-3, DR-11, DR-13
    * - ring
      - Every register; hop counts 1 to 0xFE and 0xFF with idle gaps; unknown commands; a request followed by a forwarded packet; ``COMMAND`` operations.
      - Reset values, read-write and read-only behaviour, CYCLE rate, BAD_ADDRESS, BAD_COMMAND, one-cycle forwarding, a response held back until a forwarded packet has passed, ID.
@@ -141,7 +129,26 @@ One of them puts the commit and the ``west_sof`` into the same cycle, and both
 are repeated after 16 discarded frames, where the next sequence number carries
 into bit 4.
 
-The full-frame run (``+test=full_frame``) is not one of the twelve. It loads
+The workload run keeps binning, engine and correction pass busy at once, and
+the sign-off power and IR checks take their activity from it. E0 is committed
+first, so that north frame 0 is corrected with it (words 0 to 7 of each macro
+are loaded). West frame 1 is then binned into S0 without gaps, and its grid
+spans -2048 to 2047. While it is binned, E0 and the 232 kernel words that walk
+words 243 and 244 read go in through the access window, so the loading adds no
+simulated time.
+The coefficients are drawn at random over the whole 16-bit range and fill
+all eight banks. Frame 2 follows at once into S1, the engine walks S0 from word
+243 into E1, and north frame 0 starts. The cells of words 243 and 244 (cell row
+30, columns 30 to 49) weigh all four zones, so every lane reaches an output,
+and 9 of their 40 values saturate. Once the first pair is done and ``STATUS``
+shows all three units busy, the run measures eight pairs. It prints the start
+and end of that window as ``FIGURE busy_from_ns`` and ``FIGURE busy_to_ns``,
+and the power check averages over them. Two pairs later a core reset stops
+everything. The reset frees S0 and keeps the memories, so words 243 and 244 of
+E1 and the grid of frame 1 are read back. The run takes about 402,000 cycles,
+most of them for binning frame 1.
+
+The full-frame run (``+test=full_frame``) is not a sign-off run. It loads
 the walk source grid and every coefficient, computes one whole frame from
 ``WALK_START`` = 0, compares all 480 estimate words and prints
 ``FIGURE frame_cycles N`` (at most 11,525,000). The figure runs from a
@@ -153,18 +160,105 @@ Running
 -------
 
 ``tests/run_bench.sh`` builds the testbench in Verilator under
-``build/bench/`` and runs the twelve runs, or the runs named on its command
-line, and prints each run's verdict, wall time and cycle count::
+``build/bench/`` and runs the nine sign-off runs, or the runs named on its
+command line, and prints each run's verdict, wall time and cycle count::
 
     tests/run_bench.sh
     tests/run_bench.sh full_frame
 
-The twelve runs simulate about 3.8 million ``clk`` cycles and take about
-30 s together on one core, against the 40 s that sign-off allows. The
-full-frame run simulates 13 million cycles and takes a few minutes.
+Sign-off adds up the times of the runs, which must stay under 40 s. The time
+follows the simulated cycles, so the runs are kept short in four ways:
+
+* A ring access takes 20 ``ring_clk`` cycles. The host queues the next request
+  at the edge that brings the last byte of a response, and request bytes
+  change 1 ns after the edge, so the request crosses at the next edge.
+* Window loads go in while a unit works, wherever the interface allows it:
+  kernels while a frame is binned, and an estimate buffer that is free or
+  complete while the engine is idle, as in ``workload``, ``engine_walk``,
+  ``frame_flow`` and ``skip``. A buffer that no checked transfer reads is not
+  loaded (E0 in ``frame_flow``, which passes in bypass), and ``frame_boundary``
+  reads the estimate of frame B back while its north frame runs.
+* Whole frames serve more than one check. The binned frame of ``workload`` is
+  read back after its final reset, the saturating walk keeps S0 busy while
+  ``engine_walk`` bins its S1 frame, and the north frame that follows the first
+  SKIP in ``skip`` is corrected in full. These took three runs of their own
+  before (``bin_frame``, ``extremes`` and ``correct_frame``).
+* The reset sweep in ``resets`` sends its request at once, and waits up to
+  190 ns before it only where the reset comes ahead of the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20
+
+   * - Run
+     - ``clk`` cycles
+   * - engine_walk
+     - 649,800
+   * - window
+     - 191,100
+   * - resets
+     - 142,800
+   * - malformed
+     - 170,700
+   * - frame_flow
+     - 320,000
+   * - skip
+     - 418,900
+   * - frame_boundary
+     - 641,200
+   * - workload
+     - 401,800
+   * - ring
+     - 88,200
+
+The nine runs simulate 3.02 million ``clk`` cycles, where the twelve runs
+before simulated 4.10 million. Sign-off measured 19 to 24 s for them, against
+33 to 37 s for the twelve in the same conditions. The full-frame run simulates
+13 million cycles and takes a few minutes.
 
 After a change to the model or to a stimulus formula, the case files are made
 again with ``python3 tests/gen_cases.py``.
+
+Four-lane build
+---------------
+
+``make bench-lanes4`` simulates the testbench with the define ``SCE_TB_LANES`` = 4
+in the four-state simulator (``tools/``), running the two runs of
+``tb/sce_tb_lanes.svh``. The define sets ``LANES`` = 4 on the ``sce`` instance
+and makes the bench expect 9,600 cycles a pair and ``ID`` = 0x5CE0_0004. The
+sign-off build leaves it undefined, so these runs are not part of sign-off.
+The two runs simulate 1.3 million ``clk`` cycles in a few seconds. The target
+fails unless each log ends in ``BENCH PASS``, and the logs are kept in
+``build/lanes4_bench/``. It is part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Run
+     - Drives
+     - Checks
+   * - lanes_walk
+     - A window-loaded grid with samples in 0..2047 and coefficients of
+       -2048..2048, so that no compared cell saturates. A walk of the last
+       five pairs into E0, then the same grid from word 162 into E1, stopped
+       by a core reset after word 164.
+     - ``ID``; 9,600 cycles a pair from ``PAIR_COUNT`` and ``PAIR_STAMP`` in both
+       walks; ``PAIR_COUNT``, ``FRAME_COUNT`` and ``STATUS`` after the first walk;
+       estimate words 479 and 162 to 164 (cell row 20, where every zone has
+       weight and the zone frame changes at column 30); words 478, 161 and 165
+       untouched.
+   * - lanes_flow
+     - Fourteen west frames, two of them whole and the others a few thousand
+       pixels long or cut short. A ``COMMIT_SOURCE`` after a discarded frame, one
+       frame with ENABLE clear, a missing eol, an extra eol in a discarded frame
+       and a core reset in an accepted frame.
+     - ``STATUS``, ``SEQUENCE``, ``DROP_COUNT`` and ``ERROR_COUNT`` at 16
+       checkpoints of the model's ``FrameFlow`` with 4 lanes. Every frame after
+       an accepted one is discarded, also with a free source buffer and after a
+       malformed frame; a commit does not count as a frame; after a frame not
+       accepted because of ENABLE or after a core reset the next one is accepted.
+       ``FRAME_COUNT`` and ``PAIR_COUNT`` after each computed frame.
 
 Not covered
 -----------
@@ -178,4 +272,63 @@ Not covered
   counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so
   what the block does when the two orders are 65,536 apart is left open.
 * The saturation of ``DROP_COUNT`` and ``ERROR_COUNT``.
-* ``LANES`` = 4, which the testbench does not build.
+* ``LANES`` = 4 beyond the two runs of the four-lane build: the correction
+  pass, back-to-back frames and a whole frame of 23.04 million cycles run with
+  8 lanes only.
+
+Surviving mutants
+-----------------
+
+The mutation check of the whole sign-off run R09 (output
+``build/signoff/final2``) left three survivors. We ran each one again beside
+the unchanged RTL through all twelve runs, with every output compared at both
+edges of both clocks. No output differed, although the mutated register of 2
+and 107 held a different value in several runs. For each of them no legal
+stimulus reaches a port, so no run was extended and the design is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 18 22 40
+
+   * - No.
+     - Module
+     - Place
+     - Mutation
+     - Verdict
+   * - 2
+     - ``sce_kernel_bank`` (bank 3)
+     - ``rtl/sce_kernel_bank.sv:47``
+     - ``macro_we`` stuck at 0 in ``!macro_we``, so ``read_pending`` follows
+       ``macro_ce``
+     - Equivalent. After a window write the bank's read register loads the
+       macro output, which is undefined after a write. Its only readers are the
+       crossbar register, which loads only while a fetch is valid, and the
+       window read answer. Both sample it two edges after a read of that same
+       bank, which reloads it first. In test mode every clock gate is open, so
+       ``read_pending`` has no effect there.
+   * - 25
+     - ``sce_frame_ctrl``
+     - ``rtl/sce_frame_ctrl.sv:355``
+     - ``north_consume`` stuck at 1 in ``north_consume && north_complete``, the
+       next value of ``north_has_est``
+     - Equivalent under legal use. The mutant frees a complete estimate at the
+       end of a bypassed north frame taken as one whose first pass has not
+       started. A computing or complete estimate always carries a number from
+       the north number up to, but not including, the west number. Its number
+       can equal both only once the 16-bit numbers alias, with the north order
+       65,536 frames behind, which *Scatter-correction engine: specification*
+       (Frame flow) rules out. A scratch run past that limit (one
+       ``COMMIT_ESTIMATE``, 65,535 discarded one-pixel frames, then a bypassed
+       north frame) does show it, as ``STATUS`` then reads E0 free instead of
+       complete.
+   * - 107
+     - ``sce_bin`` (slot 8)
+     - ``rtl/sce_bin.sv:286``
+     - ``s2_valid && s2_final`` stuck at 1 in the load enable of slot 8
+     - Equivalent. Slot register 8 also loads while stage 2 holds a bin of a
+       line that is not the last of its bin row. The slot registers are read
+       only by the source-word write, one cycle after slot 9 of a last line
+       has loaded. The stage-2 entry before that one is always slot 8 of the
+       same line, and stage 2 then holds for at least eight cycles, so both
+       designs write the same sum. Window writes to the source macros take
+       their own data and are allowed only while binning is idle.

@@ -3,6 +3,13 @@
 
 module sce_tb;
 
+  // The block keeps its default of 8 lanes unless the build defines SCE_TB_LANES
+`ifdef SCE_TB_LANES
+  localparam int LANES = `SCE_TB_LANES;
+`else
+  localparam int LANES = 8;
+`endif
+
   // Frame and grid sizes
   localparam int WIDTH = 640;
   localparam int HEIGHT = 480;
@@ -10,9 +17,9 @@ module sce_tb;
   localparam int TRANSFERS = PIXELS / 2;
   localparam int SOURCE_WORDS = 480;
   localparam int PAIRS = 2400;
-  localparam int PAIR_CYCLES = 4800;
+  localparam int PAIR_CYCLES = 4800 * 8 / LANES;
   localparam int FRAME_START_DRAIN = 5000;
-  localparam logic [31:0] ID_VALUE = 32'h5CE0_0008;
+  localparam logic [31:0] ID_VALUE = 32'h5CE0_0000 + 32'(LANES);
 
   localparam string CASES = "tests/cases/";
 
@@ -48,7 +55,13 @@ module sce_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+`ifdef SCE_TB_LANES
+  sce #(
+    .LANES (LANES)
+  ) dut (
+`else
   sce dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -98,6 +111,9 @@ module sce_tb;
   `include "sce_tb_stream.svh"
   `include "sce_tb_ring.svh"
   `include "sce_tb_tests.svh"
+`ifdef SCE_TB_LANES
+  `include "sce_tb_lanes.svh"
+`endif
 
   // Clock generators; ring_clk starts at an odd phase to keep the domains apart
   initial begin
@@ -122,19 +138,20 @@ module sce_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     limit_us = 0.0;
     case (test_name)
-      "bin_frame":      limit_us = 1000.0;
       "engine_walk":    limit_us = 1500.0;
-      "correct_frame":  limit_us = 1500.0;
       "window":         limit_us = 1000.0;
       "resets":         limit_us = 1000.0;
       "malformed":      limit_us = 1000.0;
       "frame_flow":     limit_us = 1000.0;
       "skip":           limit_us = 1000.0;
-      "extremes":       limit_us = 1000.0;
       "frame_boundary": limit_us = 8000.0;
-      "workload":       limit_us = 500.0;
+      "workload":       limit_us = 1000.0;
       "ring":           limit_us = 500.0;
       "full_frame":     limit_us = 15000.0;
+`ifdef SCE_TB_LANES
+      "lanes_walk":     limit_us = 2000.0;
+      "lanes_flow":     limit_us = 3000.0;
+`endif
       default: begin
         $display("BENCH FAIL: unknown or missing +test=%s", test_name);
         $finish;
@@ -163,24 +180,8 @@ module sce_tb;
   // Each run has a process of its own, which keeps the code the simulator generates per process small
   initial begin
     wait (started);
-    if (test_name == "bin_frame") begin
-      test_bin_frame();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
     if (test_name == "engine_walk") begin
       test_engine_walk();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "correct_frame") begin
-      test_correct_frame();
       finish_run();
     end
   end
@@ -227,14 +228,6 @@ module sce_tb;
 
   initial begin
     wait (started);
-    if (test_name == "extremes") begin
-      test_extremes();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
     if (test_name == "frame_boundary") begin
       test_frame_boundary();
       finish_run();
@@ -264,5 +257,23 @@ module sce_tb;
       finish_run();
     end
   end
+
+`ifdef SCE_TB_LANES
+  initial begin
+    wait (started);
+    if (test_name == "lanes_walk") begin
+      test_lanes_walk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lanes_flow") begin
+      test_lanes_flow();
+      finish_run();
+    end
+  end
+`endif
 
 endmodule

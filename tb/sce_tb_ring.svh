@@ -72,9 +72,9 @@ ring_byte_t ring_sent[$];
 bit         ring_keep_sent = 1'b0;
 longint     ring_cycle = 0;
 bit         judge_ring = 1'b0;
+event       ring_received;
 
 always @(posedge ring_clk) begin
-  ring_slot_t slot;
   ring_byte_t received;
 
   ring_cycle = ring_cycle + 1;
@@ -87,22 +87,31 @@ always @(posedge ring_clk) begin
       received.stamp = ring_cycle;
       received.data = ring_out_data;
       ring_rx.push_back(received);
+      -> ring_received;
     end
   end
+end
 
-  // Idle cycles carry random data, which the node must ignore
+// Bytes change 1 ns after the ring_clk edge, so that a request queued at the edge that
+// brings the last byte of a response crosses at the next edge. Idle cycles carry random
+// data, which the node must ignore.
+always @(posedge ring_clk) begin
+  ring_slot_t slot;
+  ring_byte_t sent;
+
+  #1.0;
   if (ring_tx.size() != 0) begin
     slot = ring_tx.pop_front();
-    ring_in_valid <= slot.valid;
-    ring_in_data <= slot.valid ? slot.data : 8'($urandom);
+    ring_in_valid = slot.valid;
+    ring_in_data = slot.valid ? slot.data : 8'($urandom);
     if (slot.valid && ring_keep_sent) begin
-      received.stamp = ring_cycle + 1;
-      received.data = slot.data;
-      ring_sent.push_back(received);
+      sent.stamp = ring_cycle + 1;
+      sent.data = slot.data;
+      ring_sent.push_back(sent);
     end
   end else begin
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'($urandom);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'($urandom);
   end
 end
 
@@ -132,7 +141,10 @@ task automatic ring_wait_response(output logic [63:0] packet, output bit receive
 
   packet = '0;
   deadline = ring_cycle + timeout;
-  while (ring_rx.size() < 8 && ring_cycle < deadline) @(posedge ring_clk);
+
+  // The byte event ends the wait at the edge of the last byte, in whichever order the
+  // processes run there
+  while (ring_rx.size() < 8 && ring_cycle < deadline) @(posedge ring_clk or ring_received);
   received = (ring_rx.size() >= 8);
   if (!received) return;
   for (int i = 0; i < 8; i++) begin

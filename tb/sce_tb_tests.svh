@@ -1,8 +1,7 @@
 // Test runs, one task per +test= name
 
 localparam int PARTIAL_TRANSFERS = 12 * WIDTH / 2;
-localparam int NORTH_PARTIAL = 5;
-localparam int WALK_SHORT = 478;
+localparam int NORTH_PATTERN = 5;
 localparam int WALK_EXTREME = 479;
 localparam int WALK_BOUNDARY = 478;
 localparam int BOUNDARY_FIRST_TRANSFER = 468 * WIDTH / 2;
@@ -97,43 +96,8 @@ task automatic find_estimate(logic [31:0] status, int state, int wanted, output 
 endtask
 
 
-// 1: binning of a whole first-pass frame, read back through the window
-task automatic test_bin_frame();
-  logic [31:0] status;
-  int source;
-  int estimate;
-
-  load_words("bin_source.hex", SOURCE_WORDS, SOURCE_A);
-  reg_write(REG_CTRL, ENABLE);
-  reg_write(REG_WALK_START, WALK_EXTREME);
-
-  west_gap_percent = 2;
-  west_start(1);
-  west_wait_pixels(2000);
-  reg_read(REG_STATUS, status);
-  find_source(status, SOURCE_FILLING, 0, source);
-  if (status[10:8] != 3'b001 || source_state(status, 1 - source) != SOURCE_FREE || status[7:4] != 4'h0)
-    fail($sformatf("STATUS %08h while binning the first frame", status));
-  reg_expect(REG_SEQUENCE, 32'h0000_0001, "SEQUENCE while binning");
-  west_wait_done();
-
-  // The engine walks the last five pairs and frees the source buffer
-  wait_status(32'h200 | (32'h3 << (2 * source)), 32'h0, 2000.0, 100000.0, "engine finishing the frame", status);
-  find_estimate(status, ESTIMATE_COMPLETE, 0, estimate);
-  if (status != (32'(ESTIMATE_COMPLETE) << (4 + 2 * estimate)))
-    fail($sformatf("STATUS %08h after the frame was computed", status));
-  reg_expect(REG_FRAME_COUNT, 1, "FRAME_COUNT");
-  reg_expect(REG_PAIR_COUNT, PAIRS - 5 * WALK_EXTREME, "PAIR_COUNT");
-  reg_expect(REG_DROP_COUNT, 0, "DROP_COUNT");
-  reg_expect(REG_ERROR_COUNT, 0, "ERROR_COUNT");
-
-  check_source_word(source, 0, SOURCE_A, "bins of -2048 samples");
-  check_source_word(source, 1, SOURCE_A, "bins of 2047 samples");
-  check_source_rows(source, SOURCE_A, "binned source grid");
-endtask
-
-
-// 2: a walk of ten pairs on a window-loaded source grid and kernels
+// 1: the last five pairs of a window-loaded grid of -2048 samples with coefficients of
+// -32768, where every cell saturates, while S1 takes the next west frames
 task automatic test_engine_walk();
   logic [31:0] status;
   logic [31:0] count [2];
@@ -141,18 +105,18 @@ task automatic test_engine_walk();
   logic [255:0] marker;
   int estimate;
 
-  load_words("walk_source.hex", SOURCE_WORDS, SOURCE_A);
-  load_words("walk_estimate.hex", 512, ESTIMATE_A);
-  load_kernel_table("walk_kernels.hex");
+  load_words("extreme_source.hex", SOURCE_WORDS, SOURCE_A);
+  load_words("extreme_estimate.hex", 512, ESTIMATE_A);
+  load_kernel_table("extreme_kernels.hex");
   load_kernels();
   load_source(0, SOURCE_A);
+  foreach (source_sample_words[k]) check_source_word(0, source_sample_words[k], SOURCE_A, "source of -2048 samples");
 
   // The word before the walk start keeps what the window wrote
   marker = {16'h0, {10{24'hA5C3E1}}};
-  mem_write_word(5, walk_word_address(WALK_SHORT - 1), marker);
-  mem_write_word(7, walk_word_address(WALK_SHORT - 1), marker);
+  mem_write_word(5, walk_word_address(WALK_EXTREME - 1), marker);
 
-  reg_write(REG_WALK_START, WALK_SHORT);
+  reg_write(REG_WALK_START, WALK_EXTREME);
   command(OP_COMMIT_SOURCE, 0, ST_OK);
   reg_expect(REG_SEQUENCE, 32'h0000_0001, "SEQUENCE after COMMIT_SOURCE");
   wait_status(32'h0000_0203, 32'h0000_0203, 200.0, 20000.0, "engine taking source buffer 0", status);
@@ -160,50 +124,41 @@ task automatic test_engine_walk();
   if (status[3:0] != 4'h3 || estimate_state(status, 1 - estimate) != ESTIMATE_FREE || status[10] || status[8])
     fail($sformatf("STATUS %08h while the engine walks", status));
 
-  wait_pairs(1, 1000.0, 20000.0);
-  read_pair_stamp(count[0], stamp[0]);
-  wait_status(32'h0000_0200, 32'h0, 2000.0, 100000.0, "engine finishing the frame", status);
-  read_pair_stamp(count[1], stamp[1]);
-  if (count[1] != PAIRS - 5 * WALK_SHORT) fail($sformatf("PAIR_COUNT %0d after the walk", count[1]));
-  if (stamp[1] - stamp[0] != PAIR_CYCLES * (count[1] - count[0]))
-    fail($sformatf("%0d cycles for %0d pairs", stamp[1] - stamp[0], count[1] - count[0]));
-  if (status != (32'(ESTIMATE_COMPLETE) << (4 + 2 * estimate)))
-    fail($sformatf("STATUS %08h after the walk", status));
-  reg_expect(REG_FRAME_COUNT, 1, "FRAME_COUNT");
-
-  check_walk_word(estimate, WALK_SHORT, ESTIMATE_A, "engine estimate");
-  check_walk_word(estimate, WALK_SHORT + 1, ESTIMATE_A, "engine estimate");
-  mem_check_word(5 + 2 * estimate, walk_word_address(WALK_SHORT - 1), marker, "word before the walk start");
-
-  test_cross_walk();
-endtask
-
-// In cell row 59 the lower zones weigh nothing, so a second walk covers the last word of
-// row 37 and the first two of row 38. Its grid is binned into S1 while S0 is computed, by a
-// frame that an early west_sof starts in bin row 1. A core reset ends the walk after three
-// words, and the memories are read back.
-task automatic test_cross_walk();
-  localparam int PAIRS_BEFORE = 2 * PAIRS - 5 * WALK_SHORT - 5 * WALK_EXTREME;
-  logic [31:0] status;
-
+  // A frame cut in bin row 1 by an early west_sof, then the frame it starts
   load_words("cross_source.hex", SOURCE_WORDS, SOURCE_B);
   load_words("cross_estimate.hex", 512, ESTIMATE_B);
-  load_kernel_table("cross_kernels.hex");
   load_flow("walk", 4);
-
-  // S0 computed again, into E0, while S1 takes the west frames
-  command(OP_SKIP, 0, ST_OK);
-  reg_write(REG_WALK_START, WALK_EXTREME);
-  command(OP_COMMIT_SOURCE, 0, ST_OK);
   reg_write(REG_CTRL, ENABLE);
   west_gap_percent = 1;
   west_start(WEST_CUT, PIXELS, DEFECT_EARLY_SOF, CROSS_CUT_PIXEL, WEST_CROSS);
   west_wait_pixels(CROSS_CUT_PIXEL + 1000);
   check_flow(0);
 
-  // Kernels for the second walk go in while S1 is binned
-  wait_status(32'h0000_0200, 32'h0, 1000.0, 100000.0, "engine finishing walk word 479", status);
+  wait_pairs(1, 500.0, 20000.0);
+  read_pair_stamp(count[0], stamp[0]);
+  wait_status(32'h0000_0200, 32'h0, 500.0, 100000.0, "engine finishing walk word 479", status);
+  read_pair_stamp(count[1], stamp[1]);
+  if (count[1] != PAIRS - 5 * WALK_EXTREME) fail($sformatf("PAIR_COUNT %0d after the walk", count[1]));
+  if (stamp[1] - stamp[0] != PAIR_CYCLES * (count[1] - count[0]))
+    fail($sformatf("%0d cycles for %0d pairs", stamp[1] - stamp[0], count[1] - count[0]));
   check_flow(1);
+  reg_expect(REG_FRAME_COUNT, 1, "FRAME_COUNT");
+
+  check_walk_word(estimate, WALK_EXTREME, ESTIMATE_A, "extreme estimate");
+  mem_check_word(5, walk_word_address(WALK_EXTREME - 1), marker, "word before the walk start");
+
+  test_cross_walk();
+endtask
+
+// In cell row 59 the lower zones weigh nothing, so a second walk covers the last word of
+// row 37 and the first two of row 38, on the grid binned into S1. A core reset ends the walk
+// after three words, and the memories are read back.
+task automatic test_cross_walk();
+  localparam int PAIRS_BEFORE = PAIRS - 5 * WALK_EXTREME;
+  logic [31:0] status;
+
+  // Its kernels go in while S1 is binned
+  load_kernel_table("cross_kernels.hex");
   load_kernels();
   reg_write(REG_WALK_START, WALK_CROSS);
   west_wait_done();
@@ -213,7 +168,7 @@ task automatic test_cross_walk();
   // The word that ends cell row 37 must not end the frame
   wait_pairs(PAIRS_BEFORE + 7, 1000.0, 1.0e5);
   check_flow(2);
-  reg_expect(REG_FRAME_COUNT, 2, "FRAME_COUNT after walk word 303");
+  reg_expect(REG_FRAME_COUNT, 1, "FRAME_COUNT after walk word 303");
 
   // Word 305 is written within 5,000 cycles of its last pair, word 306 not before three pairs later
   wait_pairs(PAIRS_BEFORE + 5 * CROSS_WORDS + 2, 1000.0, 1.0e5);
@@ -225,31 +180,7 @@ task automatic test_cross_walk();
 endtask
 
 
-// 3: correction of a whole north frame on a window-loaded estimate, with east back-pressure
-task automatic test_correct_frame();
-  load_words("correct_estimate.hex", 512, ESTIMATE_A);
-  load_east_table("correct_east.hex", TRANSFERS, CHECK_TABLE_A);
-  load_estimate(1, 239, ESTIMATE_A);
-
-  command(OP_COMMIT_ESTIMATE, 1, ST_OK);
-  reg_expect(REG_STATUS, 32'h0000_0080, "STATUS after COMMIT_ESTIMATE");
-  reg_expect(REG_SEQUENCE, 32'h0000_0001, "SEQUENCE after COMMIT_ESTIMATE");
-  reg_write(REG_CTRL, NORTH_EN);
-
-  east_ready_percent = 90;
-  north_gap_percent = 3;
-  north_queue(3, CHECK_TABLE_A);
-  north_wait_transfers(5000);
-  reg_expect(REG_STATUS, 32'h0000_04C0, "STATUS during the correction pass");
-  north_wait_frames(1);
-  east_wait_drained();
-  wait_cycles(20);
-  reg_expect(REG_STATUS, 0, "STATUS after the north frame");
-  reg_expect(REG_SEQUENCE, 32'h0001_0001, "SEQUENCE after the north frame");
-endtask
-
-
-// 4: window load and readback of every macro, staging, BUSY and BAD_ADDRESS
+// 2: window load and readback of every macro, staging, BUSY and BAD_ADDRESS
 function automatic int macro_depth(int macro);
   return (macro == 16) ? 128 : 256;
 endfunction
@@ -351,11 +282,12 @@ task automatic test_window();
 
   // Binning owns the source buffers and the row sums while it receives a frame. It writes the
   // first bin rows of its buffer and the row sums, so the refused writes go to words it leaves alone.
+  // This first frame after reset finds every buffer free and goes into S0.
   reg_write(REG_CTRL, ENABLE);
   west_start(80, 41 * WIDTH, DEFECT_MISSING_EOL, 40 * WIDTH + WIDTH - 1);
   west_wait_pixels(200);
-  reg_read(REG_STATUS, status);
-  if (!status[8]) fail($sformatf("binning idle during a first-pass frame (STATUS %08h)", status));
+  reg_expect(REG_STATUS, 32'h0000_0101, "STATUS while binning the first frame");
+  reg_expect(REG_SEQUENCE, 32'h0000_0001, "SEQUENCE while binning the first frame");
   for (int macro = 0; macro < 4; macro++) begin
     mem_read(macro, words[macro][1], 0, data, ST_BUSY);
     mem_write(macro, words[macro][1], 7, $urandom, ST_BUSY);
@@ -415,7 +347,7 @@ task automatic test_window();
 endtask
 
 
-// 5: each reset alone in mid-traffic, accesses right after each reset, core reset across ring accesses
+// 3: each reset alone in mid-traffic, accesses right after each reset, core reset across ring accesses
 int sweep_answers [3] = '{0, 0, 0};
 
 task automatic reset_during_access(int kind, real offset_ns, real hold_ns, output logic [7:0] status);
@@ -424,6 +356,7 @@ task automatic reset_during_access(int kind, real offset_ns, real hold_ns, outpu
   logic [31:0] data;
   logic [31:0] read_data;
   logic [31:0] value;
+  real lead;
   real asserted;
   real answered;
   bit effect;
@@ -437,17 +370,19 @@ task automatic reset_during_access(int kind, real offset_ns, real hold_ns, outpu
   where = $sformatf("command %02h to %04h with rst_n asserted %0.1f ns after the first request byte for %0.0f ns",
                     code, address, offset_ns, hold_ns);
 
-  // The request's first byte crosses the port 215 ns after this edge
+  // The request's first byte crosses the port lead + 15 ns after this edge. The lead, a
+  // whole number of ring_clk cycles, leaves room for a reset that comes before the request.
+  lead = (offset_ns < -15.0) ? 10.0 * $ceil((-15.0 - offset_ns) / 10.0) : 0.0;
   @(negedge ring_clk);
   fork
     begin
-      #200.0;
+      #(lead);
       ring_access(code, address, data, status, read_data);
       answered = $realtime;
     end
     begin
       // Reset edges land between clk edges, since an edge on both at once is a race
-      #(215.0 + offset_ns);
+      #(lead + 15.0 + offset_ns);
       @(negedge clk);
       rst_n = 1'b0;
       asserted = $realtime;
@@ -613,7 +548,7 @@ task automatic test_resets();
 endtask
 
 
-// 6: malformed first-pass frames, ERROR_COUNT and their place in the north order
+// 4: malformed first-pass frames, ERROR_COUNT and their place in the north order
 task automatic test_malformed();
   load_flow("malformed", 8);
 
@@ -661,14 +596,11 @@ task automatic test_malformed();
 endtask
 
 
-// 7: enable and bypass changes, drops, west_ready, and the pairing of later north frames
+// 5: enable and bypass changes, drops, west_ready, and the pairing of later north frames
 task automatic test_frame_flow();
-  load_words("estimate_a.hex", 512, ESTIMATE_A);
   load_words("estimate_b.hex", 512, ESTIMATE_B);
   load_east_table("east_b.hex", PARTIAL_TRANSFERS, CHECK_TABLE_B);
   load_flow("frames", 8);
-  load_estimate(0, 7, ESTIMATE_A);
-  load_estimate(1, 7, ESTIMATE_B);
 
   // A bypass frame before any first-pass frame passes and takes no number; BYPASS
   // cleared during it acts on the next frame
@@ -691,6 +623,10 @@ task automatic test_frame_flow();
   west_wait_pixels(1000);
   check_flow(2);
   reg_write(REG_CTRL, NORTH_EN);
+
+  // North frame 0 passes in bypass, so only estimate B is loaded. A complete buffer takes
+  // window writes while the engine is idle, so it goes in during the bypass frames.
+  load_estimate(1, 7, ESTIMATE_B);
   north_wait_frames(1);
   east_wait_drained();
   wait_cycles(20);
@@ -709,7 +645,7 @@ task automatic test_frame_flow();
   check_flow(5);
 
   // North frame 1 is corrected with estimate B
-  north_queue(NORTH_PARTIAL, CHECK_TABLE_B, 0, PARTIAL_TRANSFERS - 1);
+  north_queue(NORTH_PATTERN, CHECK_TABLE_B, 0, PARTIAL_TRANSFERS - 1);
   north_wait_transfers(100);
   check_flow(6);
 
@@ -724,11 +660,12 @@ task automatic test_frame_flow();
 endtask
 
 
-// 8: SKIP refused during a started correction pass and granted before one
+// 6: SKIP refused during a started correction pass and granted before one
 localparam int RACE_TRANSFERS = 160;
 
 // SKIP against the first transfer of north frame 0: a granted SKIP must give the
-// transfers to frame 1 (estimate B), a refused one leaves them to frame 0 (estimate A)
+// transfers to frame 1 (the whole-frame estimate in E1), a refused one leaves them to
+// frame 0 (estimate A)
 task automatic skip_race(real delay_ns, output logic [7:0] status);
   logic [31:0] echo;
   int table_base;
@@ -749,7 +686,7 @@ task automatic skip_race(real delay_ns, output logic [7:0] status);
     end
     begin
       #(285.0 + delay_ns);
-      north_queue(NORTH_PARTIAL, CHECK_NONE);
+      north_queue(NORTH_PATTERN, CHECK_NONE);
     end
   join
   while (north_t < RACE_TRANSFERS) @(posedge clk);
@@ -837,12 +774,11 @@ endtask
 
 task automatic test_skip();
   load_words("estimate_a.hex", 512, ESTIMATE_A);
-  load_words("estimate_b.hex", 512, ESTIMATE_B);
+  load_words("correct_estimate.hex", 512, ESTIMATE_B);
   load_east_table("east_a.hex", PARTIAL_TRANSFERS, CHECK_TABLE_A);
-  load_east_table("east_b.hex", PARTIAL_TRANSFERS, CHECK_TABLE_B);
+  load_east_table("correct_east.hex", TRANSFERS, CHECK_TABLE_B);
   load_flow("skip", 8);
-  load_estimate(0, 7, ESTIMATE_A);
-  load_estimate(1, 7, ESTIMATE_B);
+  load_estimate(1, 239, ESTIMATE_B);
 
   command(OP_SKIP, 0, ST_REFUSED);
   command(OP_COMMIT_ESTIMATE, 0, ST_OK);
@@ -851,16 +787,26 @@ task automatic test_skip();
   command(OP_SKIP, 0, ST_OK);
   check_flow(1);
 
-  // The next north frame is frame 1, corrected with estimate B
+  // The next north frame is frame 1, corrected in full with the estimate in E1, with random
+  // gaps and east back-pressure
   reg_write(REG_CTRL, NORTH_EN);
-  north_queue(NORTH_PARTIAL, CHECK_TABLE_B, 0, PARTIAL_TRANSFERS - 1);
+  east_ready_percent = 90;
+  north_gap_percent = 3;
+  north_queue(NORTH_PATTERN, CHECK_TABLE_B);
   north_wait_transfers(1000);
   command(OP_SKIP, 0, ST_REFUSED);
   check_flow(2);
+
+  // E0 was freed unread; estimate A, which the races expect of north frame 0, goes in meanwhile
+  load_estimate(0, 7, ESTIMATE_A);
   north_wait_frames(1);
   east_wait_drained();
   wait_cycles(20);
   check_flow(3);
+
+  // The races need the first transfer of a frame at a known time
+  east_ready_percent = 100;
+  north_gap_percent = 0;
 
   // No frame 2 yet; then frame 2 complete and frame 3 still computed
   command(OP_SKIP, 0, ST_REFUSED);
@@ -920,28 +866,7 @@ task automatic test_skip();
 endtask
 
 
-// 9: samples of -2048 and coefficients of -32768 over walk word 239
-task automatic test_extremes();
-  logic [31:0] status;
-  int estimate;
-
-  load_words("extreme_source.hex", SOURCE_WORDS, SOURCE_A);
-  load_words("extreme_estimate.hex", 512, ESTIMATE_A);
-  load_kernel_table("extreme_kernels.hex");
-  load_kernels();
-  load_source(1, SOURCE_A);
-  foreach (source_sample_words[k]) check_source_word(1, source_sample_words[k], SOURCE_A, "source of -2048 samples");
-
-  reg_write(REG_WALK_START, WALK_EXTREME);
-  command(OP_COMMIT_SOURCE, 1, ST_OK);
-  wait_status(32'h0000_020C, 32'h0000_020C, 200.0, 20000.0, "engine taking source buffer 1", status);
-  find_estimate(status, ESTIMATE_COMPUTING, 0, estimate);
-  wait_status(32'h0000_0200, 32'h0, 2000.0, 100000.0, "engine finishing the frame", status);
-  check_walk_word(estimate, WALK_EXTREME, ESTIMATE_A, "extreme estimate");
-endtask
-
-
-// 10: a walk across a frame boundary, two frames back to back
+// 7: a walk across a frame boundary, two frames back to back
 task automatic test_frame_boundary();
   localparam int FRAME_PAIRS = PAIRS - 5 * WALK_BOUNDARY;
   logic [31:0] status;
@@ -1006,65 +931,111 @@ task automatic test_frame_boundary();
   reg_read(REG_STATUS, status);
   if (!status[9] || estimate_state(status, first) != ESTIMATE_CORRECTING)
     fail($sformatf("STATUS %08h: frame B and the correction pass are not both running", status));
+
+  // Frame B ends first, and its estimate is read back while the north frame goes on
+  wait_status(32'h0000_0200, 32'h0, 1000.0, 1.0e5, "end of frame B", status);
+  if (estimate_state(status, second) != ESTIMATE_COMPLETE || !status[10])
+    fail($sformatf("STATUS %08h at the end of frame B", status));
+  reg_expect(REG_FRAME_COUNT, 2, "FRAME_COUNT after frame B");
+  reg_expect(REG_PAIR_COUNT, 2 * FRAME_PAIRS, "PAIR_COUNT after frame B");
+  for (int i = 464; i < ESTIMATE_WORDS; i++) check_walk_word(second, i, ESTIMATE_B, "estimate of frame B");
+  reg_read(REG_STATUS, status);
+  if (!status[10]) fail("the north frame ended before frame B was read back");
+
+  // Estimate A once the north frame is done
   north_wait_frames(1);
   east_wait_drained();
   wait_cycles(20);
   check_flow(2);
-
-  // Both estimates read back
   reg_read(REG_STATUS, status);
-  if (status != (32'(ESTIMATE_COMPLETE) << (4 + 2 * second))) fail($sformatf("STATUS %08h after frame B", status));
-  reg_expect(REG_FRAME_COUNT, 2, "FRAME_COUNT after frame B");
-  reg_expect(REG_PAIR_COUNT, 2 * FRAME_PAIRS, "PAIR_COUNT after frame B");
-  for (int i = 464; i < ESTIMATE_WORDS; i++) begin
-    check_walk_word(first, i, ESTIMATE_A, "estimate of frame A");
-    check_walk_word(second, i, ESTIMATE_B, "estimate of frame B");
-  end
+  if (status != (32'(ESTIMATE_COMPLETE) << (4 + 2 * second))) fail($sformatf("STATUS %08h after the north frame", status));
+  for (int i = 464; i < ESTIMATE_WORDS; i++) check_walk_word(first, i, ESTIMATE_A, "estimate of frame A");
 endtask
 
 
-// 11: binning, engine and correction pass together; pair spacing
+// 8: a binned frame walked with full-range coefficients while the next frame is binned and
+// a north frame corrected; pair spacing and the power window. Cells of walk words 243 and 244
+// weigh all four zones. A core reset ends the run, and the two words and the binned grid are
+// read back.
+localparam int WEST_WORKLOAD = 61;
+localparam int WALK_WORKLOAD = 243;
+localparam int WORKLOAD_WORDS = 2;
+
 task automatic test_workload();
+  logic [31:0] status;
   logic [31:0] count [2];
   logic [31:0] stamp [2];
   longint pairs;
   longint cycles;
+  int estimate;
+  real busy_from;
+  real busy_to;
 
+  load_words("workload_source.hex", SOURCE_WORDS, SOURCE_A);
   load_words("estimate_a.hex", 512, ESTIMATE_A);
+  load_words("workload_estimate.hex", 512, ESTIMATE_B);
   load_east_table("east_a.hex", PARTIAL_TRANSFERS, CHECK_TABLE_A);
-  load_flow("workload", 1);
-  load_estimate(0, 7, ESTIMATE_A);
+  load_kernel_table("workload_kernels.hex");
+  load_flow("workload", 3);
 
+  // E0 takes number 0 ahead of the first frame; E0 and the kernels go in while S0 is binned
   command(OP_COMMIT_ESTIMATE, 0, ST_OK);
-  reg_write(REG_WALK_START, 0);
-  command(OP_COMMIT_SOURCE, 1, ST_OK);
-  reg_write(REG_CTRL, ENABLE | NORTH_EN);
-
-  east_ready_percent = 90;
-  west_gap_percent = 3;
-  west_start(60);
-  north_queue(NORTH_PARTIAL, CHECK_TABLE_A, 0, PARTIAL_TRANSFERS - 1);
-  west_wait_pixels(2000);
-  north_wait_transfers(2000);
+  reg_write(REG_WALK_START, WALK_WORKLOAD);
+  reg_write(REG_CTRL, ENABLE);
+  west_gap_percent = 0;
+  west_start(WEST_WORKLOAD);
+  load_estimate(0, 7, ESTIMATE_A);
+  load_kernels();
   check_flow(0);
 
-  // Pairs follow each other every 4,800 cycles while all three units work
+  // The next frame follows at once into S1, the engine walks S0 into E1, north frame 0 starts
+  west_wait_done();
+  west_gap_percent = 3;
+  west_start(WEST_WORKLOAD + 1);
+  wait_status(32'h0000_0203, 32'h0000_0203, 200.0, 20000.0, "engine taking source buffer 0", status);
+  find_estimate(status, ESTIMATE_COMPUTING, 1, estimate);
+  reg_write(REG_CTRL, ENABLE | NORTH_EN);
+  east_ready_percent = 90;
+  north_queue(NORTH_PATTERN, CHECK_TABLE_A, 0, PARTIAL_TRANSFERS - 1);
+  wait_pairs(1, 500.0, 20000.0);
+  check_flow(1);
+
+  // Busy window: pairs follow each other every 4,800 cycles while all three units work
+  busy_from = $realtime;
   read_pair_stamp(count[0], stamp[0]);
   wait_cycles(8 * PAIR_CYCLES);
   read_pair_stamp(count[1], stamp[1]);
+  busy_to = $realtime;
+  check_flow(2);
+  if (!west_active || north_frames_done != 0) fail("binning or the correction pass ended within the busy window");
   pairs = count[1] - count[0];
   cycles = stamp[1] - stamp[0];
   if (pairs < 5) fail($sformatf("only %0d pairs in %0d cycles", pairs, 8 * PAIR_CYCLES));
   $display("FIGURE pair_cycles %0d", (cycles + pairs / 2) / pairs);
   if (cycles != PAIR_CYCLES * pairs) fail($sformatf("%0d cycles for %0d pairs", cycles, pairs));
-  if (!west_active || north_frames_done != 0) fail("binning or the correction pass ended before the measurement");
-  north_wait_transfers(PARTIAL_TRANSFERS);
+  $display("FIGURE busy_from_ns %0.1f", busy_from);
+  $display("FIGURE busy_to_ns %0.1f", busy_to);
+
+  // The coefficients loaded are those of the compared words, so the window must end within them
+  if (count[1] >= 5 * WORKLOAD_WORDS)
+    fail($sformatf("the walk passed the compared words within the busy window (PAIR_COUNT %0d)", count[1]));
+
+  // Word 244 is written within a pair of its last one
+  wait_pairs(5 * WORKLOAD_WORDS + 2, 1000.0, 1.0e5);
   north_pause();
   east_wait_drained();
+  core_reset(50.0);
+  for (int i = WALK_WORKLOAD; i < WALK_WORKLOAD + WORKLOAD_WORDS; i++)
+    check_walk_word(estimate, i, ESTIMATE_B, "estimate of the binned frame");
+
+  // The reset frees S0, which still holds the grid of frame 1
+  check_source_word(0, 0, SOURCE_A, "bins of -2048 samples");
+  check_source_word(0, 1, SOURCE_A, "bins of 2047 samples");
+  check_source_rows(0, SOURCE_A, "binned source grid");
 endtask
 
 
-// 12: ring protocol and every register
+// 9: ring protocol and every register
 task automatic test_ring();
   logic [7:0] code;
   logic [31:0] value;

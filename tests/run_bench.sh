@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Build the testbench in Verilator and run it, as the sign-off runs do.
-#   tests/run_bench.sh                  the twelve runs
+#   tests/run_bench.sh                  the sign-off runs
 #   tests/run_bench.sh ring workload    chosen runs
 #   tests/run_bench.sh full_frame       the whole-frame run (not a sign-off run)
 set -euo pipefail
@@ -8,8 +8,7 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 build="$root/build/bench"
 period_ns="${PERIOD_NS:-0.868}"
-runs=(bin_frame engine_walk correct_frame window resets malformed frame_flow skip extremes
-      frame_boundary workload ring)
+runs=(engine_walk window resets malformed frame_flow skip frame_boundary workload ring)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -55,8 +55,8 @@ specified estimates, so timing, power and IR figures are estimates.
 - Three mutants survive because no output can show them (see the test plan),
   and the sign-off RTL check rests 581 of 24,895 compare points on random
   cycles rather than a proof.
-- The twelve bench runs take 26 to 38 s together, close to the 40 s limit
-  on a loaded machine.
+- The nine bench runs take 19 to 24 s together in sign-off, against its
+  40 s limit.
 
 ## Running it
 
@@ -75,7 +75,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size |
-| `tests/run_bench.sh` | the twelve bench runs in Verilator; `tests/run_bench.sh full_frame` the full frame |
+| `tests/run_bench.sh` | the nine bench runs in Verilator; `tests/run_bench.sh full_frame` the full frame |
 | `python3 tests/test_model.py` | unit tests of the reference model |
 
 `build/` holds everything generated. Make it a link to a scratch folder
