@@ -281,8 +281,8 @@ Surviving mutants
 
 The mutation check of the whole sign-off run R09 (output
 ``build/signoff/final2``) left three survivors. We ran each one again beside
-the unchanged RTL through all twelve runs, with every output compared at both
-edges of both clocks. No output differed, although the mutated register of 2
+the unchanged RTL through all twelve runs of the bench as it then was, with
+every output compared at both edges of both clocks. No output differed, although the mutated register of 2
 and 107 held a different value in several runs. For each of them no legal
 stimulus reaches a port, so no run was extended and the design is unchanged.
 
