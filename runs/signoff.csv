@@ -1,4 +1,6 @@
 name,figure,value
+sce,bench_busy_from_ns,273118
+sce,bench_busy_to_ns,307658
 sce,bench_pair_cycles,4800
 sce,cell_area_um2,6357.58
 sce,core_area_um2,58320
@@ -8,7 +10,7 @@ sce,exceptions,10
 sce,hold_slack_ns,0.005779
 sce,max_delays_ns,0.868
 sce,period_ns,0.868
-sce,power_mw,129.09
+sce,power_mw,138.791
 sce,setup_slack_ns,0.030688
 sce,synth_cells,32664
 sce,timed_endpoints,34960
