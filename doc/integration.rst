@@ -1,83 +1,192 @@
 Integration notes
 =================
 
-``sce`` is delivered as one flat hard block. This note is for the chip
-integrator: what the block needs from its surroundings, how software brings
-it up, and which views come with it. Port behaviour and registers are given
+``sce`` is delivered as one flat hard block of 272.70 x 218.16 um. This note
+is for the chip integrator: how to place, power, clock and bring up the
+block, and which views come with it. Port behaviour and registers are given
 in *Scatter-correction engine: interface*, and the function in
-*Scatter-correction engine: specification*.
+*Scatter-correction engine: specification*. Figures name the run of the
+runs table that made them.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into
+``make views`` builds every view from the closed routed database into
 ``build/sce/views/``:
 
 =================== =============================================================
 View                Contents
 =================== =============================================================
-``sce.gds``         merged layout; the 17 macros are black boxes (fakeram views)
-``sce.lef``         abstract with pins, obstructions and the M8/M9 supply straps
-``sce_ss.lib``      timing model at SS (0.63 V, 100 C), one corner a session
-``sce_ff.lib``      timing model at FF, written in a session of its own
-``sce.v``           final netlist, scan chains included
-``sce_ss.spef``     parasitics at the slow corner (and ``sce_ff.spef``)
+``sce.gds``         merged layout; the 17 macros are the kit's black boxes
+``sce.lef``         abstract with the signal pins, obstructions on M1 to M9, and
+                    the M8/M9 supply straps as VDD and VSS pins
+``sce_ss.lib``      timing model at SS (0.63 V, 100 C), written in a session of
+                    its own
+``sce_ff.lib``      timing model at FF (0.77 V, 0 C), written in a session of its
+                    own, so that it carries the fast clock-to-output
+``sce.v``           final netlist, with the eight scan chains
+``sce_ss.spef``     parasitics at the slow corner, and ``sce_ff.spef`` at the
+                    fast one
 ``sce_func.sdc``    constraints of each mode as read, with ``sce_shift.sdc``
+``sce_pins.csv``    the pin map (below), also committed as ``doc/pin_map.csv``
 =================== =============================================================
 
-The timing models and the written constraints leave out the board's
-driving cell, which the top replaces with its own drivers. The timing
-models carry the same port budgets as the constraints. Port
-delays count from the mean clock arrival at the block's registers, so the
-top must balance its own tree to that latency (reported in the runs table).
+The timing models and the written constraints leave out the board's driving
+cell, which the top replaces with its own drivers. The timing models carry
+the port budgets of the constraints.
 
-Placement at the top
---------------------
+Placement and abutment
+----------------------
 
-The block must be placed with its west edge against the demodulation front
-end and its north edge toward the SoC fabric. Pins lie on the edges given in
-the specification's floorplan: ``west_*`` west, ``north_*`` and ``ring_*``
-north with ``clk`` and ``rst_n`` near the middle of the north edge,
-``east_*`` east, and the test pins on the south edge. The pixel die's TSV
-field lies over the keep-out inside the block, which holds no cells and no
-M1 to M5 wiring; the top must route nothing on M1 to M5 over it either.
+The block is placed unrotated, with its west edge against the demodulation
+front end and its north edge toward the SoC fabric. Pins are on M4 (west and
+east edges) and M5 (north and south edges), 84 x 24 nm, on the kit's
+tracks. ``scripts/pin_map.py`` writes every pin's direction, edge, layer and
+centre from the routed DEF into ``doc/pin_map.csv``:
 
-The block uses M1 to M7 for signals and M8/M9 for its supply. It is fed from
-the SoC's bumps through its M9 straps: VDD and VSS bumps of 16 um on a 50 um
-pitch for each rail, with no bump over the keep-out. The static IR-drop
-limit of 3% belongs to the block alone; a top that adds its own drop must
-share the limit between the levels, since their drops add.
+======================== ====== ===== ==== ===================================
+Interface                Edge   Layer Pins Span along the edge (um)
+======================== ====== ===== ==== ===================================
+west stream              west   M4    28   37.5 to 46.9 (27 in, ``west_ready``
+                                           out)
+north stream             north  M5    50   148.4 to 213.7 (49 in,
+                                           ``north_ready`` out)
+core clock and reset     north  M5    2    124.4 to 126.1
+register ring            north  M5    18   78.0 to 79.7
+ring clock and reset     north  M5    2    79.2 to 79.8
+east stream              east   M4    50   173.3 to 186.1 (49 out,
+                                           ``east_ready`` in)
+scan and test            south  M5    18   31.7 to 100.9, west of the keep-out
+======================== ====== ===== ==== ===================================
 
-Clocks and resets
------------------
+The abutting blocks should keep their own pins within these spans, so that
+the west and north streams need no detour. The constraints leave the logic
+outside the block 304 ps of each west path, 434 ps of each north, reset and
+test path, 347 ps of each east path and 4.0 ns of each ring path, counted
+from the block's mean clock arrival (see Clocks).
 
-``clk`` (1.152 GHz) clocks the core and all macros, and ``ring_clk``
-(100 MHz) the ring node; the two are asynchronous, and every crossing
-between them is synchronized inside the block. Both resets are active low,
-may be asserted at any time without a clock, and are released inside the
-block through two-flop synchronizers. Either may be used alone. Scan shift
-runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` high; chains
-0 to 6 hold the core flops and chain 7 the ring-clock flops.
+The keep-out and what the top may route
+---------------------------------------
 
-Bring-up sequence
------------------
+The pixel die's TSV field lies over a keep-out of 66.7 x 53.4 um inside the
+block, centred left to right, with its centre 72.7 um above the south edge
+(x 103.0 to 169.7 um, y 45.9 to 99.4 um). It holds no cells, no macros and
+no M1 to M5 wiring, and the top must put none there either. The block's M8
+and M9 supply straps do cross it, as the specification allows.
 
-1. Release ``ring_rst_n`` and ``rst_n``. ``CTRL`` is 0: no first-pass frame is
-   accepted, and ``north_ready`` is low.
-2. Read ``ID`` (0x5CE00008 with eight lanes).
-3. Load the kernels through the access window (macros 8 to 15, one 32-bit
-   write per word), while the engine is idle.
-4. Start the DMA of the correction pass at a frame's first pixel, then set
-   ``CTRL`` to ENABLE | NORTH_EN.
+The abstract obstructs M1 to M9 over the whole block, so the top routes no
+signal over it. The top reaches the block only at its signal pins and at the
+M9 straps.
 
-To change kernels in operation, clear ENABLE, wait until ``STATUS`` shows
-the engine idle (bit 9 low), load, and set ENABLE again. Frames already
-binned are computed before the engine goes idle. Frames that arrive while
-ENABLE is clear keep their place in the north order and pass the correction
-pass unchanged.
+Power
+-----
 
-After a core reset in operation, the DMA must be stopped and restarted at a
-frame's first pixel before NORTH_EN is set again, because the north port
-carries no frame marker. A frame that the SoC will not return must be
-skipped with the ``SKIP`` command before its north turn comes, or the north
-order waits for it.
+The block uses M1 to M7 for signals and M8/M9 for its supply. VDD and VSS
+straps run east-west on M9, 1.6 um wide, alternating every 2.7 um (40 of
+each), over north-south M8 straps of 0.8 um alternating every 1.35 um. The top feeds
+them from its bumps. The IR analysis assumes VDD and VSS bumps of 16 um on a
+50 um pitch for each rail, the VDD array centred on the block and the VSS
+array offset by half a pitch in both directions, with no bump over the
+keep-out: 24 VDD and 22 VSS bumps land on the block. ``make bumps`` writes
+the feed points under them, which the sign-off configuration lists.
+
+On the busy workload the block draws 138.8 mW at TT, 198 mA on each
+rail, and its static drop is 0.81% on VDD and 0.85% on VSS (R14).
+The specification's 3% belongs to the block alone: the SoC grid's drop from
+the supply to the bumps adds to it, so the top must budget that part
+separately.
+
+Clocks
+------
+
+``clk`` (1.152 GHz) clocks the core and every macro, and ``ring_clk``
+(100 MHz) the ring node. The two are asynchronous, and every crossing between
+them is synchronized inside the block. The port budgets count from the mean
+clock arrival at the block's registers, so the top must balance its clock
+tree to the block's insertion delay: 286 ps for ``clk`` and
+107 ps for ``ring_clk`` at SS (175 and 63 ps at FF),
+from the ``clk`` and ``ring_clk`` pins (R14). The Liberty models include
+that latency in their arcs.
+
+Resets and software order
+-------------------------
+
+Both resets are active low, may be asserted at any time without a clock, and
+are released inside the block through two-flop synchronizers. Either may be
+used alone.
+
+``rst_n`` resets the core: every register, the frame flow and ``CTRL``
+(ENABLE, BYPASS and NORTH_EN clear). The macros keep their contents, but
+the block treats every buffer as free. An access in flight is answered
+ABORTED, and one that arrives during the reset IN_RESET. After ``rst_n``:
+
+1. Read ``ID`` (0x5CE00008 with eight lanes).
+2. Load or reload the kernels through the access window (macros 8 to 15, one
+   32-bit write a word).
+3. Stop the correction pass DMA and restart it at a frame's first pixel,
+   because the north port carries no frame marker.
+4. Set ``CTRL`` to ENABLE | NORTH_EN.
+
+``ring_rst_n`` resets the ring node and the core side of the crossing. The
+core keeps working, and an access in flight is dropped without a response.
+After ``ring_rst_n``, software repeats the access that had no answer, once it
+has read back the state that the access would have changed.
+
+At power-up, release ``ring_rst_n`` and ``rst_n`` in either order and follow
+the ``rst_n`` steps. To change kernels in operation, clear ENABLE, wait
+until ``STATUS`` shows the engine idle (bit 9 low), load, and set ENABLE
+again. Frames already binned are computed before the engine goes idle.
+Frames that arrive while ENABLE is clear keep their place in the north order
+and pass the correction pass unchanged.
+
+Correction-pass DMA
+-------------------
+
+The SoC returns each first-pass frame on the north port, in the order the
+west port received them, as 153,600 transfers of two pixels. A frame that
+the SoC will not return must be skipped with the ``SKIP`` command before its
+north turn comes, or the north order waits for it. The north order must not
+fall 65,536 frames behind the west order, because sequence numbers are 16
+bits. ``north_ready`` stays low while NORTH_EN is clear and whenever
+``east_ready`` stops the output.
+
+Register ring
+-------------
+
+The ring runs at 100 MHz with eight-byte packets and no back-pressure.
+A forwarded byte leaves one ``ring_clk`` cycle after it arrived. In the testbench a
+whole access, from the first request byte to the last response byte, takes
+about 240 ``clk`` cycles. The host must keep one request to the block in
+flight at a time. Ring inputs and outputs have 4.0 ns of external
+delay on each side.
+
+Scan and test mode
+------------------
+
+Scan is full, with eight chains stitched by place after the first global
+placement: chains 0 to 6 hold the core flops, on ``clk``, and chain 7 the
+ring-domain flops, on ``ring_clk``. No chain mixes domains or ends on a
+synchronizer's first stage. Scan flops invert (ASAP7's scan flop has only
+QN), so a chain of an odd number of flops gives its input inverted. Chains 0
+to 6 hold 1,040 to 1,042 flops and chain 7 holds 113. ``make own-checks``
+flushes every chain in simulation of the routed netlist and prints each
+chain's length and polarity. Shift runs both clocks
+at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
+every clock gate and holds the macros' chip enables off. The six reset
+synchronizer flops are not on a chain. In functional mode both test inputs
+must be tied low.
+
+Figures that rest on abstract or typical views
+----------------------------------------------
+
+The 17 macros are the kit's fake SRAMs and register file. They come with a
+LEF abstract, a typical-only Liberty view and no layout, so:
+
+* timing at SS and FF uses the typical macro timing derated by 10%;
+* macro power is the specification's estimate (6, 1.5 and 1 mW a macro)
+  added to the Liberty internal power, and IR drop rests on it;
+* the GDS holds the macros as black boxes, so DRC and LVS stop at their
+  boundary.
+
+Every such figure is an estimate until the real memories' views replace
+these.
