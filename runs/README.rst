@@ -24,6 +24,7 @@ R11   two builds, GDS      44,497         +23.7 (f)  0          +13.3 (f) 0     
 R12   DRC, 2 draws         44,497         n/a        n/a        n/a       n/a      0     n/a          r12_drc_draws.rst
 R13   RTL bench, L=4       n/a            n/a        n/a        n/a       n/a      n/a   n/a          r13_four_lanes.rst
 R14   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r14_make_signoff.rst
+R15   release (PASS)       44,497         +30.7      0          +5.8      0        0     31,792       r15_release.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 Cells count every instance but the macros, fill, taps and decaps, and area
