@@ -213,7 +213,8 @@ follows the simulated cycles, so the runs are kept short in four ways:
 
 The nine runs simulate 3.02 million ``clk`` cycles, where the twelve runs
 before simulated 4.10 million. Sign-off measured 19 to 24 s for them, against
-33 to 37 s for the twelve in the same conditions. The full-frame run simulates
+33 to 37 s for the twelve in the same conditions, and 25.3 s within the
+whole sign-off run of R14, where other checks ran beside them. The full-frame run simulates
 13 million cycles and takes a few minutes.
 
 After a change to the model or to a stimulus formula, the case files are made

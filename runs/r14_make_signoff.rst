@@ -82,6 +82,13 @@ Bench                              nine runs, 25.3 s, pair_cycles 4,800
 Gate-level simulation              18 of 18 (nine runs, two netlists)
 ================================== =============================================
 
+Afterwards ``make views pin-map THREADS=4`` wrote the hand-off views from
+that build in 22 s (``build/sce/views``: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF at both corners, both modes' SDC and the pin map). The pin map
+equals the committed ``doc/pin_map.csv``, and the FF model's clock-to-output
+of ``east_valid`` (168 ps, against 307 ps at SS) shows that each corner was
+written in its own session.
+
 The three surviving mutants are 2, 25 and 107, the same as in R09, and the
 test plan gives the reason each is equivalent. What this run leaves out is
 in its notes and in the README's known limits: the macros' typical-only
