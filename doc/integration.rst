@@ -174,7 +174,10 @@ chain's length and polarity. Shift runs both clocks
 at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
 every clock gate and holds the macros' chip enables off. The six reset
 synchronizer flops are not on a chain. In functional mode both test inputs
-must be tied low.
+must be tied low. The scan inputs have the least hold slack of the block:
++5.8 ps at FF from ``scan_in[3]`` to its chain's first flop with an
+external minimum delay of 0 (R14), so a scan input must change no earlier
+than the block's mean clock arrival.
 
 Figures that rest on abstract or typical views
 ----------------------------------------------

@@ -54,8 +54,8 @@ Known limits
 * Power leaves out glitches. The busy workload drops 0.85%; a vectorless
   estimate with about four times its logic power reached 3.9% beside the
   keep-out.
-* FF hold closes with +5.8 ps, so the top must time hold across the
-  boundary flat.
+* FF hold closes with +5.8 ps on a scan input port and +16.8 ps inside the
+  block, so the top must time hold across the boundary flat.
 * ``LANES`` = 4 is simulated in two short runs only.
 * The north order must not fall 65,536 frames behind the west order.
 * Three mutants survive; the test plan argues each is equivalent under legal

@@ -64,9 +64,12 @@ Open, and listed so that nobody mistakes them for checks that passed:
   out. R05's vectorless estimate, with about four times the logic power of the
   busy workload, gave 3.1% (VDD) and 3.9% (VSS) of drop beside the keep-out,
   over the limit, so the real margin on IR drop is not known.
-- FF hold closes with +5.8 ps, about what flat timing at a top has been
-  seen to lose against a block timed alone (4 to 6 ps), so the top must
-  time hold across the boundary flat.
+- FF hold closes with +5.8 ps on a scan input (`scan_in[3]` to its chain's
+  first flop, against an external minimum delay of 0). Inside the block the
+  least FF hold slack is +16.8 ps, into an estimate SRAM, and +24.6 ps
+  between registers (R14). Flat timing at a top has been seen to lose 4 to
+  6 ps of hold against a block timed alone, so the top must time hold
+  across the boundary flat.
 - `LANES` = 4 is simulated only in two short runs (R13); a whole four-lane
   frame and the correction pass at four lanes are not.
 - West and north sequence numbers are 16 bits: the north order must not
