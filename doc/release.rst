@@ -23,7 +23,7 @@ R14              ``make signoff`` from a fresh clone and an empty build folder:
 R15              ``signoff run signoff/sce.toml --release`` on the R14 build:
                  the release bars passed with nothing open
 R11, R12         the layout repeats bit for bit from an empty build folder at
-                 8 threads; two more DRC draws with no judged marker
+                 8 threads; five more DRC draws with no judged marker
 R13              the RTL at ``LANES`` = 4 passes its two simulation runs
 ================ ================================================================
 
@@ -49,8 +49,8 @@ Known limits
 * The macros are the kit's fake SRAMs, with typical-only timing, estimated
   power and no layout, so timing, power and IR figures that involve them are
   estimates, and DRC and LVS stop at their boundary.
-* The DRC deck judged three samples of 124 of the 616 windows; at least 40%
-  of the die has never been judged.
+* The DRC deck judged six samples of 124 of the 616 windows, whose overlap
+  was not measured, so part of the die may never have been judged.
 * Power leaves out glitches. The busy workload drops 0.85%; a vectorless
   estimate with about four times its logic power reached 3.9% beside the
   keep-out.

@@ -21,7 +21,7 @@ R08   sign-off             44,497         +30.7      0          +5.8      0     
 R09   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r09_signoff_pass.rst
 R10   power, IR (busy)     44,497         n/a        n/a        n/a       n/a      n/a   n/a          r10_busy_workload.rst
 R11   two builds, GDS      44,497         +23.7 (f)  0          +13.3 (f) 0        0     n/a          r11_repeatability.rst
-R12   DRC, 2 draws         44,497         n/a        n/a        n/a       n/a      0     n/a          r12_drc_draws.rst
+R12   DRC, 5 draws         44,497         n/a        n/a        n/a       n/a      0     n/a          r12_drc_draws.rst
 R13   RTL bench, L=4       n/a            n/a        n/a        n/a       n/a      n/a   n/a          r13_four_lanes.rst
 R14   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r14_make_signoff.rst
 R15   release (PASS)       44,497         +30.7      0          +5.8      0        0     31,792       r15_release.rst

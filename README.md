@@ -39,7 +39,7 @@ figures that involve them are estimates.
 | Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | R14 |
 | Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (138.8 mW) | R14, R10 |
 | SLVT share | at most 32% of cells | 10.8% | own check `vt`, R14 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in three draws of 124 of 616 windows, LVS clean | R14, R12 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in six draws of 124 of 616 windows, LVS clean | R14, R12 |
 | Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 32,664 synthesized, 44,497 placed | R01, R14 |
 | `LANES` = 4 | 45 frames/s, every other frame discarded | walk and frame-discard rule pass in RTL simulation | R13 |
 
@@ -57,9 +57,10 @@ Open, and listed so that nobody mistakes them for checks that passed:
 - The macros are the kit's fake SRAMs: their timing is typical-only, their
   power is an estimate, and DRC and LVS stop at their boundary. Every figure
   that rests on them is an estimate until real memories replace them.
-- The sign-off DRC deck samples windows. Three draws (R14's and two others,
-  R12) judged at most 372 of the 616 windows, so at least 40% of the die
-  has never been judged, and no whole-die deck run was made.
+- The sign-off DRC deck samples windows. Six draws of 124 of the 616
+  windows (R09's and five more, R12) found nothing, but their overlap was
+  not measured, so part of the die may never have been judged, and no
+  whole-die deck run was made.
 - Power comes from a simulation without cell delays, so glitch power is left
   out. R05's vectorless estimate, with about four times the logic power of the
   busy workload, gave 3.1% (VDD) and 3.9% (VSS) of drop beside the keep-out,
