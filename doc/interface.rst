@@ -109,9 +109,10 @@ BAD_COMMAND, BAD_ADDRESS, BUSY or REFUSED.
 Registers
 ---------
 
-Registers are 32 bits wide at addresses 0x0000 to 0x000B. Fields not listed
+Registers are 32 bits wide at addresses 0x0000 to 0x000C. Fields not listed
 read as 0 and ignore writes. Every register resets to 0 with the core,
-except ``ID``.
+except ``ID``. ``SAT_COUNT`` (0x000C) was added in release 1.1; release 1.0
+answers an access to 0x000C with BAD_ADDRESS.
 
 ======= ============ ====== ==================================================
 Address Name         Access Fields
@@ -129,6 +130,8 @@ Address Name         Access Fields
 0x0009  PAIR_STAMP   RO     ``CYCLE`` at the last pair completed
 0x000A  CYCLE        RO     clk cycles since reset, wrapping
 0x000B  FRAME_COUNT  RO     frames computed since reset, wrapping
+0x000C  SAT_COUNT    RO     19..0 samples that the correction of the last
+                            north frame saturated
 ======= ============ ====== ==================================================
 
 A write of a value above 479 (the whole 32-bit value) to ``WALK_START`` is
@@ -168,6 +171,44 @@ Op Name             Granted when
 Operation 0 is refused. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
 the engine's pair rate: read both twice, some pairs apart, and divide the
 stamp difference by the count difference.
+
+``SAT_COUNT`` counts, for each north frame, the samples in which the
+correction clipped, that is where the exact difference pixel - e lies above
+2047 or below -2048. A difference of exactly 2047 or -2048 does not count,
+although the output then sits at the limit. I and Q are separate samples, so a
+pixel counts 0 to 2, a transfer 0 to 4 and a frame at most 614,400
+(0x9_6000). A frame that passes unchanged (``BYPASS`` set at its first
+transfer, a frame without estimate, or one with no first-pass frame) counts 0.
+
+The count covers exactly the frame's 153,600 transfers. Let E be the ``clk``
+edge at which the north port takes the frame's last transfer. ``SAT_COUNT``
+takes the count at edge E+7 and holds it until the next frame's count is
+published. The path from the north port to the subtraction never stalls
+(back-pressure from the east port acts through ``north_ready``), so the count
+is complete at E+7 whatever ``east_ready`` does, and transfers of the next
+frame taken before E+7 count towards the next frame. At edge E itself the
+north sequence number advances (for a frame that had a first-pass frame) and
+``STATUS`` bit 10 falls.
+
+A read returns ``SAT_COUNT`` as held in the cycle in which the register file
+executes the read, two ``clk`` cycles after the one in which it takes the
+access from the ring crossing, and never a mix of two counts. To tie a count
+to its frame, read ``SEQUENCE``, ``SAT_COUNT`` and ``SEQUENCE`` again. Ring
+accesses lie far more than seven ``clk`` cycles apart, so where both north
+numbers agree the count belongs to the frame before that number. A bypassed
+frame without a first-pass frame publishes 0 and takes no number, so this
+can't tell it apart. With ``LANES`` = 4 every other north frame has no
+estimate and publishes 0, so software must read a corrected frame's count
+within the next frame period.
+
+``SAT_COUNT`` resets to 0 with the core. A core reset asserted before edge
+E+7 cancels the publication, and the next frame counts from 0. A ring reset
+alone leaves ``SAT_COUNT`` and the count in progress as they are. A granted
+``SKIP`` takes no transfer and publishes nothing, so ``SAT_COUNT`` keeps its
+count until the next frame with transfers publishes. ``ID`` is the same in
+both releases: software finds release 1.1 by a ``REG_READ`` of 0x000C with
+the core out of reset, which is answered OK by 1.1 and BAD_ADDRESS by 1.0.
+A write to 0x000C and any register address above it is a BAD_ADDRESS.
 
 Access window
 -------------
@@ -232,6 +273,24 @@ access is in flight
 ``CTRL`` write in the middle of a     ENABLE acts at the next ``west_sof``,
 frame                                 BYPASS at the next north frame,
                                       NORTH_EN at once
+``SAT_COUNT`` read executed in the    the order is fixed: the read returns
+cycle that ends with the publishing   the previous frame's count; a read
+edge E+7                              executed one cycle later returns the
+                                      new count
+``rst_n`` asserted in mid-frame, or   reads during the reset are answered
+between edge E and edge E+7           IN_RESET, and a read in flight
+                                      ABORTED, both with data 0; after it
+                                      ``SAT_COUNT`` reads 0 and the cut
+                                      frame publishes nothing
+``SKIP`` granted after a frame's last ``SAT_COUNT`` publishes that frame's
+transfer, before or after its         count at E+7 as usual and keeps it;
+publishing edge                       the skipped frame publishes nothing,
+                                      since no transfer of it is taken
+``CTRL`` write that sets ``BYPASS``,  the frame uses the ``BYPASS`` value
+executed in the cycle in which a      held before the write; the write acts
+north frame's first transfer is taken from the next frame on
+``BYPASS`` set at the first transfer  the frame passes unchanged and
+of a frame with an estimate           publishes 0 at edge E+7
 ===================================== ======================================
 
 Reset

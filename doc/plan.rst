@@ -190,6 +190,21 @@ is kept in a register and the next word is read when the window first
 reaches it. A frame in bypass, or one with no estimate, leaves the block
 unchanged.
 
+Saturation count (release 1.1). Firmware tunes the kernels per lens and needs
+to see where the correction clips. For each north frame the block counts the
+samples in which saturate(pixel - e) clipped (I and Q are separate samples,
+so a frame counts at most 614,400 and 20 bits hold it) and publishes the count
+in ``SAT_COUNT`` at the frame's last transfer, at the seventh rising edge of
+``clk`` after the edge at which the north port takes it, whether the frame
+was corrected or passed unchanged (a frame that passes unchanged counts 0).
+A sample counts where the exact difference pixel - e lies outside -2048 to
+2047, so a difference at either limit does not count. The count is taken at
+the subtraction stage, and the pipeline up to it never stalls, so
+back-pressure on the east port does not delay it. It resets to 0
+with the core, and a frame cut by a core reset publishes nothing. The
+register map and where a read meets the publication are under Registers and
+Where requests meet in *Scatter-correction engine: interface*.
+
 Frame flow
 ----------
 
