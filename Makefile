@@ -260,12 +260,15 @@ endif
 # Sign-off: every stage from a clean build folder to GDS, then the sign-off run and
 # the own checks. Its failures are the next work, listed in signoff/pending.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) gds bumps reports layout-picture
 	$(MAKE) check-sources
+	$(MAKE) eco-gds eco-reports eco-picture
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Reference model unit tests
@@ -286,9 +289,103 @@ bench-lanes4:
 		echo "$$run: $$verdict after $$SECONDS s, $$(grep -h -m1 -E 'done after|BENCH FAIL|Error' $$log)"; \
 	done; exit $$status
 
+# Release 1.1: the saturation count as an ECO on the routed 1.0 database. The patched
+# RTL and bench live in a copy under the ECO's build folder, so that the 1.0 sources
+# and stages stay as they were.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SIGNOFF_CONFIG := signoff/sce_eco.toml
+ECO_SIGNOFF_OUT ?= build/signoff/sce_eco
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/applied
+$(ECO)/sources.key: FORCE
+	$(call key,$(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) $(ECO_PATCHES) eco/synth.sdc,eco sources)
+$(ECO_SRC)/applied: $(ECO)/sources.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cp eco/synth.sdc $(ECO_SRC)/constraints/sce_eco_synth.sdc
+	touch $@
+
+# Synthesis of the patched RTL with the settings of 1.0
+eco-synth: $(ECO)/synth/$(TOP).v
+$(ECO)/synth.key: $(ECO_SRC)/applied FORCE
+	$(call key,$(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/constraints/*.sdc) $(SYNTH_FILES) flow/settings.tcl,$(RTL_PARAMETERS) $(SLVT_LIMIT_PCT) $(SYNTH_VERSION))
+$(ECO)/synth/$(TOP).v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO)/synth/$(TOP).v: FUNC_SDC = $(ECO_SRC)/constraints/sce_eco_synth.sdc
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.key
+	@mkdir -p $(ECO)/logs
+	$(call synth_run,$(ECO)/synth,$(ECO)/logs/synth.log)
+
+# Functional difference of the two netlists, as edits for the layout
+ECO_LIBS = $(shell tclsh <<< 'source flow/settings.tcl; puts [corner_libs SS]')
+ECO_START := $(BUILD)/6_final.odb
+.PHONY: eco-edits eco eco-final eco-gds eco-reports
+eco-edits: $(ECO)/eco_edits.tcl
+$(ECO)/edits.key: $(ECO)/synth/$(TOP).v $(SYNTH_NETLIST) FORCE
+	$(call key,$(SYNTH_NETLIST) $(ECO)/synth/$(TOP).v scripts/eco_diff.py scripts/netlist.py,$(ECO_LIBS))
+$(ECO)/eco_edits.tcl: $(ECO)/edits.key
+	$(PYTHON) scripts/eco_diff.py --base $(SYNTH_NETLIST) --patched $(ECO)/synth/$(TOP).v \
+		--lib $(ECO_LIBS) --edits $@ --report $(ECO)/eco_diff.txt --netlist $(ECO)/synth/$(TOP)_eco.v
+
+# The ECO on the routed 1.0 database, and its final database, GDS and reports
+eco: $(ECO)/6_3_route.odb
+$(ECO)/route.key: $(ECO)/eco_edits.tcl $(FINAL_DB) FORCE
+	$(call key,$(FINAL_DB) $(ECO)/eco_edits.tcl $(BUILD)/scan_chains.txt $(FUNC_SDC) $(FLOW_COMMON) flow/eco.tcl,$(PNR_VERSION))
+$(ECO)/6_3_route.odb: $(ECO)/route.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ FLOW_ECO_EDITS=$(ECO)/eco_edits.tcl \
+		FLOW_SCAN_CHAINS=$(BUILD)/scan_chains.txt FLOW_SCAN_REPORT=$(ECO)/scan_chains.txt \
+		$(call pnr_run,flow/eco.tcl,$(ECO)/logs/eco.log)
+	@grep -h "^ECO:\|^Scan:\|^Route:" $(ECO)/logs/eco.log
+	@if grep -q "^Route: [1-9]" $(ECO)/logs/eco.log; then rm -f $@; exit 1; fi
+
+eco-final: $(ECO)/6_final.odb
+$(ECO)/final.key: $(ECO)/6_3_route.odb FORCE
+	$(call key,$(ECO)/6_3_route.odb $(FUNC_SDC) $(FLOW_COMMON) flow/final.tcl,$(PNR_VERSION))
+$(ECO)/6_final.odb: $(ECO)/final.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ECO)/6_3_route.odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,flow/final.tcl,$(ECO)/logs/final.log)
+
+eco-gds: $(ECO)/6_final.gds
+$(ECO)/6_final.gds: $(ECO)/6_final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box $(GDS_BLACK_BOXES) --out $@ > $(ECO)/logs/gds.log 2>&1 \
+		|| { tail -5 $(ECO)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^GDS:" $(ECO)/logs/gds.log
+
+eco-reports: $(foreach mode,$(MODES),$(ECO)/6_final.$(mode).txt)
+$(ECO)/final_%.key: $(ECO)/6_final.odb FORCE
+	$(call key,$(ECO)/6_final.odb constraints/sce_$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/final_report.tcl,$(PNR_VERSION))
+$(ECO)/6_final.%.txt: $(ECO)/final_%.key
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ECO)/6_final.odb FLOW_SDC=constraints/sce_$*.sdc FLOW_OUT=$@ \
+		$(call pnr_run,flow/final_report.tcl,$(ECO)/logs/final_$*.log)
+	@sed 's/^/$*: /' $@
+
+# The cells that the ECO swept, as the frozen comparison's exceptions list them
+.PHONY: eco-except
+eco-except: $(ECO)/6_3_route.odb
+	@awk '$$1 == "removed" { printf "\"%s\", ", $$2 } END { print "" }' $(ECO)/6_3_route.cells.txt | fold -s -w 86
+
+# Own checks on the ECO layout, with the patched RTL and bench
+.PHONY: eco-own-checks eco-picture
+eco-own-checks: $(ECO)/6_final.odb
+	$(MAKE) own-checks BUILD=$(ECO) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_eco
+
+eco-picture: doc/layout_eco.png
+doc/layout_eco.png: $(ECO)/6_final.odb flow/image.tcl
+	env FLOW_DEF=$(ECO)/6_final.def FLOW_IMAGE=$(ECO)/6_final.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(ECO)/logs/image_final.log 2>&1
+	cp $(ECO)/6_final.png $@
+
 # Continuous integration
 ci: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
 	$(MAKE) bench-lanes4
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
