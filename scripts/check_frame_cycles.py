@@ -8,15 +8,14 @@ import subprocess
 import sys
 import time
 
-BENCH_LOG = "build/bench/logs/full_frame.log"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", help="judge this log of a full-frame run instead of running one")
     parser.add_argument("--limit", type=int, default=11_525_000)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--figures", default="build/checks/frame_cycles.txt")
+    parser.add_argument("--sources", default=".", help="folder with the rtl/ and tb/ to run")
+    parser.add_argument("--bench-build", default="build/bench")
     args = parser.parse_args()
 
     def fail(text):
@@ -26,13 +25,14 @@ def main():
     log = args.log
     seconds = None
     if log is None:
-        log = BENCH_LOG
+        log = os.path.join(args.bench_build, "logs", "full_frame.log")
         if os.path.exists(log):
             os.remove(log)
         start = time.monotonic()
+        environment = dict(os.environ, SOURCE_ROOT=args.sources, BENCH_BUILD=args.bench_build)
         try:
             bench = subprocess.run(["tests/run_bench.sh", "full_frame"], capture_output=True, text=True,
-                                   timeout=args.timeout)
+                                   timeout=args.timeout, env=environment)
         except subprocess.TimeoutExpired:
             return fail(f"the full-frame run took more than {args.timeout} s")
         except OSError as error:

@@ -9,6 +9,9 @@ CHECK_THREADS := 4
 CHECK_LAYOUT = $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/5_place.def)
 CHECK_SYNTH = $(BUILD)/synth/$(TOP).v
 CHECK_CASES := tests/cases/checks
+# RTL and bench of the layout checked: the patched copy for the ECO
+CHECK_SOURCES ?= .
+CHECK_BENCH_BUILD ?= build/bench
 
 OWN_CHECKS := check-scan check-reset-x check-layout check-vt check-fetch check-frame-cycles check-size
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
@@ -55,7 +58,7 @@ check-scan-bad: $(CHECKS)/bad/scan_swapped.def
 
 # Four-state reset of the RTL and the synthesized netlist
 check-reset-x:
-	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH) --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH) --rtl-root $(CHECK_SOURCES) --threads $(CHECK_THREADS)
 
 # The reset taken off east_valid, in a copy of the RTL and of the netlist. The netlist
 # register holds its value through an inverter, as a flop without reset would.
@@ -126,7 +129,7 @@ check-fetch-bad: $(CHECKS)/bad/fetch_extra_register.def
 
 # Frame throughput from the full-frame run of the testbench
 check-frame-cycles:
-	$(PYTHON) scripts/check_frame_cycles.py
+	$(PYTHON) scripts/check_frame_cycles.py --sources $(CHECK_SOURCES) --bench-build $(CHECK_BENCH_BUILD)
 
 check-frame-cycles-bad:
 	$(call expect_failure,$(PYTHON) scripts/check_frame_cycles.py --log $(CHECK_CASES)/frame_cycles_slow.log \

@@ -6,7 +6,9 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-build="$root/build/bench"
+build="$root/${BENCH_BUILD:-build/bench}"
+# RTL and bench from another copy of the sources, such as the patched one of an ECO
+sources="${SOURCE_ROOT:-.}"
 period_ns="${PERIOD_NS:-0.868}"
 runs=(engine_walk window resets malformed frame_flow skip frame_boundary workload ring)
 if [ $# -gt 0 ]; then
@@ -16,8 +18,8 @@ fi
 cd "$root"
 mkdir -p "$build/logs"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
-  --top-module sce_tb --timescale 1ns/1ps +incdir+tb -Mdir "$build/obj" -o sce_tb \
-  rtl/*.sv sim/*.sv tb/sce_tb.sv > "$build/logs/build.log" 2>&1 ||
+  --top-module sce_tb --timescale 1ns/1ps +incdir+"$sources/tb" -Mdir "$build/obj" -o sce_tb \
+  "$sources"/rtl/*.sv sim/*.sv "$sources/tb/sce_tb.sv" > "$build/logs/build.log" 2>&1 ||
   { tail -40 "$build/logs/build.log"; echo "bench build failed"; exit 1; }
 
 status=0
