@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 TOP := sce
 BUILD ?= build/sce
+# Release 1.1, an ECO on the routed database of BUILD
+ECO := build/eco
 LOGS := $(BUILD)/logs
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -186,33 +188,41 @@ check-sources: $(BUILD)/power_sources.toml
 		echo "power.sources in $(SIGNOFF_CONFIG) differ from $<: copy them over"; exit 1; fi
 	@echo "power.sources in $(SIGNOFF_CONFIG) match the grid"
 
-# Hand-off views: each corner's timing model in a session of its own, from the
-# constraints without the board's driving cell
-VIEWS := $(BUILD)/views
-views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv
-$(VIEWS)/sce_pins.csv: $(FINAL_DEF) scripts/pin_map.py
+# Hand-off views of the release: each corner's timing model in a session of its own,
+# from the constraints without the board's driving cell. They come from the ECO
+# database of release 1.1; VIEW_BUILD=build/sce gives those of release 1.0.
+VIEW_BUILD ?= $(ECO)
+VIEW_DB = $(VIEW_BUILD)/6_final.odb
+VIEWS = $(VIEW_BUILD)/views
+views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
+$(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_map.py --def $(FINAL_DEF) --out $@ --summary $(VIEWS)/sce_pins.txt
+	$(PYTHON) scripts/pin_map.py --def $(VIEW_BUILD)/6_final.def --out $@ --summary $(VIEWS)/sce_pins.txt
 
-# Pin map for the integration notes, from the routed layout
+# Pin map for the integration notes, from the routed layout. An ECO keeps the pins,
+# so the map of its views must equal the committed one.
 pin-map: doc/pin_map.csv
 doc/pin_map.csv: $(VIEWS)/sce_pins.csv
 	cp $< $@
+.PHONY: check-pin-map
+check-pin-map: $(VIEWS)/sce_pins.csv
+	@cmp <(grep -v '^#' $<) <(grep -v '^#' doc/pin_map.csv) \
+		&& echo "pin map of $(VIEW_BUILD) equals doc/pin_map.csv, $$(grep -vc '^#' $<) lines"
 $(VIEWS)/sce_func_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/sdc_for_views.py $(FUNC_SDC) $@
-$(VIEWS)/sce_%.lib: $(FINAL_DB) $(VIEWS)/sce_func_views.sdc flow/views.tcl flow/settings.tcl
-	env FLOW_VIEW_CORNER=$* FLOW_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS)/sce_func_views.sdc FLOW_OUT=$(VIEWS) \
-		$(call pnr_run,flow/views.tcl,$(LOGS)/views_$*.log)
+$(VIEWS)/sce_%.lib: $(VIEW_DB) $(VIEWS)/sce_func_views.sdc flow/views.tcl flow/settings.tcl
+	env FLOW_VIEW_CORNER=$* FLOW_DB=$(VIEW_DB) FLOW_SDC=$(VIEWS)/sce_func_views.sdc FLOW_OUT=$(VIEWS) \
+		$(call pnr_run,flow/views.tcl,$(VIEW_BUILD)/logs/views_$*.log)
 $(VIEWS)/sce_ff.lib: $(VIEWS)/sce_ss.lib
-$(VIEWS)/sce.gds: $(FINAL_GDS)
+$(VIEWS)/sce.gds: $(VIEW_BUILD)/6_final.gds
 	cp $< $@
 $(VIEWS)/sce_shift_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/sdc_for_views.py $(SHIFT_SDC) $@
-$(VIEWS)/sce_shift.sdc: $(FINAL_DB) $(VIEWS)/sce_shift_views.sdc flow/views.tcl flow/settings.tcl
-	env FLOW_VIEW_CORNER=ss FLOW_VIEW_SDC=sce_shift.sdc FLOW_DB=$(FINAL_DB) FLOW_SDC=$(VIEWS)/sce_shift_views.sdc FLOW_OUT=$(VIEWS) \
-		$(call pnr_run,flow/views.tcl,$(LOGS)/views_shift.log)
+$(VIEWS)/sce_shift.sdc: $(VIEW_DB) $(VIEWS)/sce_shift_views.sdc flow/views.tcl flow/settings.tcl
+	env FLOW_VIEW_CORNER=ss FLOW_VIEW_SDC=sce_shift.sdc FLOW_DB=$(VIEW_DB) FLOW_SDC=$(VIEWS)/sce_shift_views.sdc FLOW_OUT=$(VIEWS) \
+		$(call pnr_run,flow/views.tcl,$(VIEW_BUILD)/logs/views_shift.log)
 
 # Supply bumps for the IR-drop model, as sign-off feed points
 bumps: $(BUILD)/power_sources.toml
@@ -292,7 +302,6 @@ bench-lanes4:
 # Release 1.1: the saturation count as an ECO on the routed 1.0 database. The patched
 # RTL and bench live in a copy under the ECO's build folder, so that the 1.0 sources
 # and stages stay as they were.
-ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))

@@ -460,6 +460,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $changed] cells of 1.0 moved or changed[expr {[llength $changed] ? ": [join $changed {, }]" : ""}]"
+if {[llength $changed]} {
+  error "ECO: 1.0 cells moved or changed"
+}
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
