@@ -65,7 +65,13 @@ REG_PAIR_COUNT = 0x0008
 REG_PAIR_STAMP = 0x0009
 REG_CYCLE = 0x000A
 REG_FRAME_COUNT = 0x000B
+REG_SAT_COUNT = 0x000C
 ID_BASE = 0x5CE00000
+RELEASES = ('1.0', '1.1')
+
+# SAT_COUNT holds at most every sample of a frame, I and Q apart
+SAT_COUNT_BITS = 20
+SAT_COUNT_MAX = 2 * WIDTH * HEIGHT
 
 CTRL_ENABLE = 0x1
 CTRL_BYPASS = 0x2
@@ -602,6 +608,32 @@ def correct_frame(pixels, est):
     return np.clip(pixels - upsample_frame(est), SAMPLE_MIN, SAMPLE_MAX)
 
 
+def clipped_samples(pixels, est):
+    """Samples [480][640][2] whose correction clips: the exact difference pixel - e lies outside -2048..2047.
+
+    A difference of exactly 2047 or -2048 does not clip, although the output
+    then sits at the limit. est None (bypass, no estimate) clips nowhere.
+    """
+    pixels = np.asarray(pixels, dtype=np.int64)
+    if pixels.shape != (HEIGHT, WIDTH, 2):
+        raise ValueError('pixels must be [480][640][2]')
+    _check_range(pixels, SAMPLE_MIN, SAMPLE_MAX, 'pixel')
+    if est is None:
+        return np.zeros(pixels.shape, dtype=bool)
+    difference = pixels - upsample_frame(est)
+    return (difference > SAMPLE_MAX) | (difference < SAMPLE_MIN)
+
+
+def saturation_count(pixels, est):
+    """SAT_COUNT of a north frame: clipped samples, I and Q counted apart (0..614,400)."""
+    return int(np.count_nonzero(clipped_samples(pixels, est)))
+
+
+def transfer_clips(pixels, est):
+    """Clipped samples of each of the 153,600 north transfers, 0..4."""
+    return clipped_samples(pixels, est).reshape(NORTH_TRANSFERS, 4).sum(axis=1)
+
+
 def north_words(pixels):
     """153,600 48-bit transfer words of a frame, in port order."""
     fields = _pixel_fields(pixels).ravel()
@@ -797,6 +829,11 @@ class FrameFlow:
     CYCLE and PAIR_STAMP are timing and read as None; PAIR_COUNT reads as
     None while the engine is busy.
 
+    ``release`` '1.1' adds SAT_COUNT: north_frame_end() takes the frame's
+    pixels and publishes its count, which reads as None where a corrected
+    frame's pixels or estimate are unknown. Release '1.0' answers 0x000C
+    with BAD_ADDRESS.
+
     Memory contents are followed in ``memory``: west_frame_done() takes the
     binned grid, and engine_done() computes the estimate from the source
     buffer and the kernel banks when both are known.
@@ -808,10 +845,13 @@ class FrameFlow:
     Sequence numbers are kept whole; SEQUENCE shows their low 16 bits.
     """
 
-    def __init__(self, lanes=8, auto_start=True):
+    def __init__(self, lanes=8, auto_start=True, release='1.0'):
         if lanes not in (4, 8):
             raise ValueError('LANES is 8 or 4')
+        if release not in RELEASES:
+            raise ValueError(f'release is one of {RELEASES}')
         self.lanes = lanes
+        self.release = release
         self.auto_start = auto_start
         self.memory = Memories()
         self.in_reset = False
@@ -843,6 +883,7 @@ class FrameFlow:
         self.north = None
         self.pairs = 0
         self.frame_count = 0
+        self.sat_count = 0
 
         # Staging registers hold no defined value after a reset
         for group in self.memory.staging.values():
@@ -1002,10 +1043,11 @@ class FrameFlow:
             return None
         return self.memory.estimate(self.north['estimate'])
 
-    def north_frame_end(self):
-        """Last transfer of the north frame in progress is taken."""
+    def north_frame_end(self, pixels=None):
+        """Last transfer of the north frame in progress is taken; pixels [480][640][2] give its SAT_COUNT."""
         if self.north is None:
             raise RuntimeError('no north frame is in progress')
+        self.sat_count = self._frame_sat_count(pixels)
         if self.north['estimate'] is not None:
             self.estimate_state[self.north['estimate']] = ESTIMATE_FREE
             self.estimate_sequence[self.north['estimate']] = None
@@ -1014,6 +1056,14 @@ class FrameFlow:
             del self.frames[self.north['sequence']]
         self.north = None
         self._poll_engine()
+
+    def _frame_sat_count(self, pixels):
+        if self.north['mode'] != 'correct':
+            return 0
+        est = self.north_estimate()
+        if pixels is None or np.ma.getmaskarray(est).any():
+            return None
+        return saturation_count(pixels, est)
 
     # Commands and CTRL
 
@@ -1120,6 +1170,8 @@ class FrameFlow:
             REG_CYCLE: None,
             REG_FRAME_COUNT: self.frame_count & 0xFFFFFFFF,
         }
+        if self.release != '1.0':
+            values[REG_SAT_COUNT] = self.sat_count
         if address not in values:
             return BAD_ADDRESS, 0
         return OK, values[address]

@@ -44,6 +44,17 @@ RACE_TRANSFERS = 160
 # Pixel rows from 468 on reach cell rows 58 and 59 only
 BOUNDARY_FIRST_ROW = 468
 
+# North patterns from 200 on go with the clip estimate, I = 1 and Q = -1 in every cell, so
+# that e is exactly that at every pixel. An I sample then clips only at -2048 and a Q sample
+# only at 2047, while -2047 and 2046 give a difference at the limit, which does not count.
+# Pattern CLIP_MIXED clips the samples named by a mask of transfer t (bit 2j + part for
+# pixel 2t + j), with t mod 26 as the mask up to 15 and 15 after it.
+CLIP_ESTIMATE = (1, -1)
+CLIP_ALL = 200
+CLIP_LIMIT = 201
+CLIP_MIXED = 202
+CLIP_PERIOD = 26
+
 
 def west_pixel_planes(pattern):
     y = np.arange(m.HEIGHT, dtype=np.int64)[:, None]
@@ -60,11 +71,38 @@ def west_pixel_planes(pattern):
 
 
 def north_pixel_planes(pattern):
+    if pattern >= CLIP_ALL:
+        return clip_pixel_planes(pattern)
     y = np.arange(m.HEIGHT, dtype=np.int64)[:, None]
     x = np.arange(m.WIDTH, dtype=np.int64)[None, :]
     i = (x * 13 + y * 7 + (x * y) % 97 + pattern * 59) % 4096 - 2048
     q = (x * 17 + y * 5 + (x * y) % 89 + pattern * 23) % 4096 - 2048
     return np.stack(np.broadcast_arrays(i, q), axis=-1)
+
+
+def clip_pixel_planes(pattern):
+    y = np.arange(m.HEIGHT, dtype=np.int64)[:, None]
+    x = np.arange(m.WIDTH, dtype=np.int64)[None, :]
+    t = (y * m.WIDTH + x) // 2
+    if pattern == CLIP_ALL:
+        mask = np.full_like(t, 15)
+    elif pattern == CLIP_LIMIT:
+        mask = np.zeros_like(t)
+    else:
+        mask = np.minimum(t % CLIP_PERIOD, 15)
+    at_limit = (pattern == CLIP_LIMIT) | ((t // CLIP_PERIOD) % 3 == 0)
+    bit = 2 * (x % 2)
+    plain_i = (x * 13 + y * 7 + (x * y) % 97) % 4095 - 2047
+    plain_q = (x * 17 + y * 5 + (x * y) % 89) % 4095 - 2048
+    i = np.where(mask >> bit & 1, -2048, np.where(at_limit, -2047, plain_i))
+    q = np.where(mask >> (bit + 1) & 1, 2047, np.where(at_limit, 2046, plain_q))
+    return np.stack(np.broadcast_arrays(i, q), axis=-1)
+
+
+def clip_estimate():
+    est = np.empty((m.GRID_H, m.GRID_W, 2), dtype=np.int64)
+    est[..., 0], est[..., 1] = CLIP_ESTIMATE
+    return est
 
 
 # Window-loaded data. Consecutive words differ in few slices, so that a load through the
@@ -88,6 +126,15 @@ def estimate_from_words(words):
     """Estimate [60][80][2] from 480 words listed as even-row macro 0..239, then odd-row macro 0..239."""
     pad = [None] * (m.BANK_DEPTH - m.ESTIMATE_WORDS)
     return m.unpack_estimate(list(words[:240]) + pad, list(words[240:]) + pad)
+
+
+def whole_frame_estimate():
+    """Estimate of the whole-frame correction. Every word changes slot 9, every other word slot 0
+    and every eighth word one more slice, so that the rows differ and half the word boundaries
+    of a row join cells that no other word repeats."""
+    words = staged_words(2 * m.ESTIMATE_WORDS, 2,
+                         lambda i: ([0] if i % 2 else []) + ([1 + i // 8 % 6] if i % 8 == 0 else []))
+    return estimate_from_words(words)
 
 
 def walk_kernels():
@@ -174,6 +221,20 @@ class Checkpoints(list):
         self.append((flow.status(), flow.sequence(), flow.drop_count(), flow.error_count()))
 
 
+class Counts(list):
+    """SEQUENCE and SAT_COUNT at the checkpoints where a run reads the count."""
+
+    def take(self, flow):
+        status, count = flow.reg_read(m.REG_SAT_COUNT)
+        if status != m.OK or count is None:
+            raise SystemExit(f'model has no SAT_COUNT at checkpoint {len(self)}')
+        self.append((flow.sequence(), count))
+
+
+def count_words(counts):
+    return [sequence << 32 | count for sequence, count in counts]
+
+
 def expect(value, wanted, what):
     if value != wanted:
         raise SystemExit(f'model gives {value!r} for {what}, the testbench expects {wanted!r}')
@@ -220,8 +281,8 @@ def flow_walk():
     return points
 
 
-def flow_malformed():
-    flow = m.FrameFlow()
+def flow_malformed(counts=None):
+    flow = m.FrameFlow(release='1.1')
     points = Checkpoints()
     flow.write_ctrl(m.CTRL_NORTH_EN)
     flow.reg_write(m.REG_WALK_START, 239)
@@ -241,7 +302,9 @@ def flow_malformed():
     expect(flow.skip(), 'OK', 'SKIP of the discarded frame')
     expect(flow.north_frame_start(), 'pass', 'north frame 1')
     points.take(flow)
-    flow.north_frame_end()
+    flow.north_frame_end(north_pixel_planes(14))
+    if counts is not None:
+        counts.take(flow)
     expect(flow.skip(), 'OK', 'SKIP of malformed frame 2')
     expect(flow.skip(), 'OK', 'SKIP of malformed frame 3')
     points.take(flow)
@@ -251,8 +314,8 @@ def flow_malformed():
     return points
 
 
-def flow_frames():
-    flow = m.FrameFlow()
+def flow_frames(counts=None):
+    flow = m.FrameFlow(release='1.1')
     points = Checkpoints()
     flow.write_ctrl(m.CTRL_BYPASS | m.CTRL_NORTH_EN)
     flow.reg_write(m.REG_WALK_START, 239)
@@ -267,17 +330,21 @@ def flow_frames():
     expect(flow.west_sof(), m.Admission('accepted', 0, 3), 'west frame 3')
     points.take(flow)
     flow.write_ctrl(m.CTRL_NORTH_EN)
-    flow.north_frame_end()
+    flow.north_frame_end(north_pixel_planes(30))
     points.take(flow)
+    if counts is not None:
+        counts.take(flow)
 
     flow.write_ctrl(m.CTRL_BYPASS | m.CTRL_NORTH_EN)
     expect(flow.north_frame_start(), 'pass', 'north frame 0 in bypass')
     points.take(flow)
     flow.write_ctrl(m.CTRL_NORTH_EN)
-    flow.north_frame_end()
+    flow.north_frame_end(north_pixel_planes(32))
     flow.west_frame_done()
     expect(flow.engine.source, 1, 'source buffer taken by the engine')
     points.take(flow)
+    if counts is not None:
+        counts.take(flow)
 
     expect(flow.north_frame_start(), 'correct', 'north frame 1')
     points.take(flow)
@@ -287,9 +354,11 @@ def flow_frames():
     return points
 
 
-def flow_skip():
-    flow = m.FrameFlow()
+def flow_skip(counts=None):
+    flow = m.FrameFlow(release='1.1')
     points = Checkpoints()
+    if counts is not None:
+        flow.memory.load_estimate(1, whole_frame_estimate())
     expect(flow.skip(), 'REFUSED', 'SKIP before any west frame')
     expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0')
     expect(flow.commit_estimate(1), 'OK', 'COMMIT_ESTIMATE E1')
@@ -301,8 +370,10 @@ def flow_skip():
     expect(flow.north['estimate'], 1, 'estimate buffer of the north frame')
     expect(flow.skip(), 'REFUSED', 'SKIP during the correction pass')
     points.take(flow)
-    flow.north_frame_end()
+    flow.north_frame_end(north_pixel_planes(NORTH_PATTERN))
     points.take(flow)
+    if counts is not None:
+        counts.take(flow)
     expect(flow.skip(), 'REFUSED', 'SKIP with no west frame 2')
     expect(flow.commit_estimate(1), 'OK', 'COMMIT_ESTIMATE E1 as frame 2')
     flow.reg_write(m.REG_WALK_START, 239)
@@ -414,6 +485,113 @@ def flow_commands():
         expect(flow.command(value), wanted, f'COMMAND 0x{value:02x}')
         points.take(flow)
     return points
+
+
+# SAT_COUNT run. E0 holds the clip estimate; E1 is committed with whatever it holds, for a
+# bypassed frame that reads nothing.
+def flow_sat_count():
+    flow = m.FrameFlow(release='1.1')
+    counts = Counts()
+    flow.memory.load_estimate(0, clip_estimate())
+    counts.take(flow)
+
+    # A frame under way is cut by a core reset
+    flow.write_ctrl(m.CTRL_NORTH_EN)
+    expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0 of the cut frame')
+    expect(flow.north_frame_start(), 'correct', 'frame cut by a core reset')
+    flow.core_reset(True)
+    flow.core_reset(False)
+    counts.take(flow)
+
+    # BYPASS set in the cycle of frame 0's first transfer acts from frame 1 on
+    expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0 as frame 0')
+    flow.write_ctrl(m.CTRL_NORTH_EN)
+    expect(flow.north_frame_start(), 'correct', 'frame 0')
+    flow.write_ctrl(m.CTRL_NORTH_EN | m.CTRL_BYPASS)
+    flow.north_frame_end(north_pixel_planes(CLIP_MIXED))
+    counts.take(flow)
+
+    # BYPASS set two cycles before frame 1's first transfer; frame 2 follows it back to back
+    flow.write_ctrl(m.CTRL_NORTH_EN)
+    expect(flow.commit_estimate(1), 'OK', 'COMMIT_ESTIMATE E1 as frame 1')
+    flow.write_ctrl(m.CTRL_NORTH_EN | m.CTRL_BYPASS)
+    expect(flow.north_frame_start(), 'pass', 'frame 1')
+    flow.write_ctrl(m.CTRL_NORTH_EN)
+    expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0 as frame 2')
+    flow.north_frame_end(north_pixel_planes(CLIP_MIXED))
+    expect(flow.north_frame_start(), 'correct', 'frame 2')
+    counts.take(flow)
+
+    # Frame 3 is skipped between frame 2's last transfer and its publishing edge
+    expect(flow.commit_estimate(1), 'OK', 'COMMIT_ESTIMATE E1 as frame 3')
+    flow.north_frame_end(north_pixel_planes(CLIP_ALL))
+    expect(flow.skip(), 'OK', 'SKIP of frame 3')
+    counts.take(flow)
+
+    # Frame 4 puts every output at a limit and clips nowhere
+    expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0 as frame 4')
+    expect(flow.north_frame_start(), 'correct', 'frame 4')
+    flow.north_frame_end(north_pixel_planes(CLIP_LIMIT))
+    counts.take(flow)
+
+    # Frame 5 clips everywhere and is cut by a core reset after its last transfer
+    expect(flow.commit_estimate(0), 'OK', 'COMMIT_ESTIMATE E0 as frame 5')
+    expect(flow.north_frame_start(), 'correct', 'frame 5')
+    flow.core_reset(True)
+    flow.core_reset(False)
+    counts.take(flow)
+    return counts
+
+
+def check_clipping(name, pixels, est, low_and_high):
+    """A frame whose count must tell the exact-difference rule: with low_and_high, clipped and
+    limit differences on both sides of I and Q, otherwise the sides the clip estimate gives."""
+    difference = pixels - m.upsample_frame(est)
+    sides = ((0, 1), (0, -1), (1, 1), (1, -1)) if low_and_high else ((0, -1), (1, 1))
+    for part, side in sides:
+        beyond = difference[..., part] > 2047 if side > 0 else difference[..., part] < -2048
+        limit = difference[..., part] == (2047 if side > 0 else -2048)
+        if not beyond.any() or not limit.any():
+            raise SystemExit(f'{name}: no clipped or limit sample of {"IQ"[part]} on the {side:+d} side')
+    clips = m.transfer_clips(pixels, est)
+    if set(np.unique(clips).tolist()) != {0, 1, 2, 3, 4}:
+        raise SystemExit(f'{name}: transfers do not clip 0 to 4 samples each')
+
+
+def write_saturation(path, correct_estimate):
+    est = clip_estimate()
+    write_hex(path('sat_estimate.hex'), estimate_words(est), 64,
+              f'clip estimate, I = {CLIP_ESTIMATE[0]} and Q = {CLIP_ESTIMATE[1]} in every cell; '
+              f'even row macro 0..255, odd row macro 0..255 (unused addresses 0)')
+    for name, pattern in (('mixed', CLIP_MIXED), ('limit', CLIP_LIMIT)):
+        east = m.east_words(north_pixel_planes(pattern), est)[:PARTIAL_TRANSFERS]
+        write_hex(path(f'sat_east_{name}.hex'), east, 12,
+                  f'east words 0..{PARTIAL_TRANSFERS - 1} of north pattern {pattern} with the clip estimate')
+
+    check_clipping('north pattern 5 with the whole-frame estimate', north_pixel_planes(NORTH_PATTERN),
+                   correct_estimate, True)
+    check_clipping(f'north pattern {CLIP_MIXED}', north_pixel_planes(CLIP_MIXED), est, False)
+    limit = m.correct_frame(north_pixel_planes(CLIP_LIMIT), est)
+    if m.saturation_count(north_pixel_planes(CLIP_LIMIT), est) or not np.isin(limit, (-2048, 2047)).all():
+        raise SystemExit(f'north pattern {CLIP_LIMIT} must put every output at a limit and clip nowhere')
+
+    counts = {}
+    for name, scenario in (('skip', flow_skip), ('malformed', flow_malformed), ('frames', flow_frames)):
+        counts[name] = Counts()
+        scenario(counts[name])
+    counts['count'] = flow_sat_count()
+    for name, points in counts.items():
+        write_hex(path(f'sat_{name}.hex'), count_words(points), 16,
+                  'per checkpoint: SEQUENCE, SAT_COUNT')
+
+    # A stuck bit of SAT_COUNT shows only in a count that has it set
+    every_bit = (1 << m.SAT_COUNT_BITS) - 1
+    seen = 0
+    for points in counts.values():
+        for _, count in points:
+            seen |= count
+    if seen != every_bit:
+        raise SystemExit(f'the counts read back leave SAT_COUNT bits {every_bit & ~seen:05x} at 0')
 
 
 # LANES = 4 build of the testbench. Its walks run the last five pairs, and three words of
@@ -540,12 +718,8 @@ def main():
     write_kernels(path('full_kernels.hex'), kernels, upper, used_kernel_words(range(m.PAIRS)),
                   'bit 32 marks every coefficient the walk reads')
 
-    # Correction of a whole north frame. Every word changes slot 9, every other
-    # word slot 0 and every eighth word one more slice, so that the rows differ and
-    # half the word boundaries of a row join cells that no other word repeats.
-    words = staged_words(2 * m.ESTIMATE_WORDS, 2,
-                         lambda i: ([0] if i % 2 else []) + ([1 + i // 8 % 6] if i % 8 == 0 else []))
-    est = estimate_from_words(words)
+    # Correction of a whole north frame
+    est = whole_frame_estimate()
     correct_east = m.east_words(north_pixel_planes(NORTH_PATTERN), est)
     write_hex(path('correct_estimate.hex'), estimate_words(est), 64,
               'even row macro 0..255, odd row macro 0..255 (unused addresses 0)')
@@ -622,6 +796,9 @@ def main():
                            ('commands', flow_commands)):
         write_hex(path(f'flow_{name}.hex'), flow_words(scenario()), 32,
                   'per checkpoint: ERROR_COUNT, DROP_COUNT, SEQUENCE, STATUS')
+
+    # SAT_COUNT, release 1.1
+    write_saturation(path, whole_frame_estimate())
 
     # The LANES = 4 build, outside the sign-off runs
     write_lanes4(path)

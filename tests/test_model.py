@@ -306,6 +306,162 @@ class WestStreamTest(unittest.TestCase):
         self.assertEqual(open_frame[0].status, 'open')
 
 
+def uniform_estimate(i, q):
+    est = np.empty((m.GRID_H, m.GRID_W, 2), dtype=np.int64)
+    est[..., 0] = i
+    est[..., 1] = q
+    return est
+
+
+class SaturationCountTest(unittest.TestCase):
+
+    def test_uniform_estimate_is_exact(self):
+        for i, q in ((-2048, 2047), (-1, 1), (0, 0), (1, -1)):
+            e = m.upsample_frame(uniform_estimate(i, q))
+            self.assertTrue((e[..., 0] == i).all() and (e[..., 1] == q).all())
+
+    def test_exact_limits(self):
+        pixels = np.zeros((m.HEIGHT, m.WIDTH, 2), dtype=np.int64)
+        rows = {2047: 0, 2046: 1, -2048: 2, -2047: 3}
+        for value, row in rows.items():
+            pixels[row, :100] = value
+        cases = (
+            (0, {}),
+            (-1, {2047: 100}),
+            (1, {-2048: 100}),
+        )
+        for e, counted in cases:
+            clipped = m.clipped_samples(pixels, uniform_estimate(e, e))
+            for value, row in rows.items():
+                for part in (0, 1):
+                    self.assertEqual(int(clipped[row, :, part].sum()), counted.get(value, 0),
+                                     (e, value, part))
+            self.assertEqual(m.saturation_count(pixels, uniform_estimate(e, e)),
+                             2 * sum(counted.values()))
+
+        # A difference at the limit saturates nothing, one beyond it saturates to the limit
+        corrected = m.correct_frame(pixels, uniform_estimate(-1, 1))
+        self.assertEqual(tuple(corrected[0, 0]), (2047, 2046))
+        self.assertEqual(tuple(corrected[1, 0]), (2047, 2045))
+        self.assertEqual(tuple(corrected[2, 0]), (-2047, -2048))
+
+    def test_zero_to_four_per_transfer(self):
+        est = uniform_estimate(1, -1)
+        pixels = np.zeros((m.HEIGHT, m.WIDTH, 2), dtype=np.int64)
+        flat = pixels.reshape(m.NORTH_TRANSFERS, 4)
+        for t in range(16):
+            for sample in range(4):
+                if t >> sample & 1:
+                    flat[t, sample] = -2048 if sample % 2 == 0 else 2047
+                else:
+                    flat[t, sample] = -2047 if sample % 2 == 0 else 2046
+        clips = m.transfer_clips(pixels, est)
+        self.assertEqual(clips[:16].tolist(), [bin(t).count('1') for t in range(16)])
+        self.assertEqual(int(clips[16:].sum()), 0)
+        self.assertEqual(m.saturation_count(pixels, est), 32)
+
+        # Pixel 2t+1 clips in I and Q, pixel 2t in I only
+        flat[20] = (-2048, 0, -2048, 2047)
+        self.assertEqual(int(m.transfer_clips(pixels, est)[20]), 3)
+
+    def test_every_sample_clips(self):
+        pixels = np.empty((m.HEIGHT, m.WIDTH, 2), dtype=np.int64)
+        pixels[..., 0] = -2048
+        pixels[..., 1] = 2047
+        count = m.saturation_count(pixels, uniform_estimate(1, -1))
+        self.assertEqual(count, m.SAT_COUNT_MAX)
+        self.assertEqual(count, 614400)
+        self.assertEqual(count, 0x96000)
+        self.assertLess(count, 1 << m.SAT_COUNT_BITS)
+        self.assertEqual(m.saturation_count(pixels, uniform_estimate(0, 0)), 0)
+
+    def test_count_agrees_with_correction(self):
+        grid, _ = random_inputs(13)
+        rng = np.random.default_rng(14)
+        pixels = rng.integers(m.SAMPLE_MIN, m.SAMPLE_MAX + 1, (m.HEIGHT, m.WIDTH, 2))
+        clipped = m.clipped_samples(pixels, grid)
+        corrected = m.correct_frame(pixels, grid)
+        at_limit = (corrected == m.SAMPLE_MIN) | (corrected == m.SAMPLE_MAX)
+        self.assertFalse((clipped & ~at_limit).any())
+        difference = pixels - m.upsample_frame(grid)
+        self.assertEqual(int((at_limit & ~clipped).sum()),
+                         int(((difference == m.SAMPLE_MIN) | (difference == m.SAMPLE_MAX)).sum()))
+        self.assertGreater(int(clipped[..., 0].sum()), 0)
+        self.assertGreater(int(clipped[..., 1].sum()), 0)
+
+    def test_unchanged_frames_count_zero(self):
+        pixels = np.full((m.HEIGHT, m.WIDTH, 2), -2048)
+        self.assertEqual(m.saturation_count(pixels, None), 0)
+        self.assertEqual(int(m.transfer_clips(pixels, None).max()), 0)
+
+        est = uniform_estimate(1, 0)
+        flow = m.FrameFlow(release='1.1')
+        flow.memory.load_estimate(0, est)
+        flow.write_ctrl(m.CTRL_NORTH_EN)
+        flow.commit_estimate(0)
+        self.assertEqual(flow.north_frame_start(), 'correct')
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 307200))
+
+        # Bypass with an estimate, then a frame without estimate, then one with no first-pass frame
+        flow.commit_estimate(0)
+        flow.write_ctrl(m.CTRL_NORTH_EN | m.CTRL_BYPASS)
+        self.assertEqual(flow.north_frame_start(), 'pass')
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 0))
+        flow.commit_estimate(0)
+        flow.write_ctrl(m.CTRL_NORTH_EN)
+        flow.north_frame_start()
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 307200))
+        flow.west_sof()
+        self.assertEqual(flow.north_frame_start(), 'pass')
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 0))
+        flow.write_ctrl(m.CTRL_NORTH_EN | m.CTRL_BYPASS)
+        self.assertEqual(flow.north_frame_start(), 'phantom')
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 0))
+        self.assertEqual(flow.sequence(), 4 | 4 << 16)
+
+    def test_register(self):
+        self.assertEqual(m.FrameFlow().access(m.CMD_REG_READ, m.REG_SAT_COUNT), (m.BAD_ADDRESS, 0))
+        with self.assertRaises(ValueError):
+            m.FrameFlow(release='2.0')
+
+        flow = m.FrameFlow(release='1.1')
+        self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_SAT_COUNT), (m.OK, 0))
+        self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00008))
+        pixels = np.full((m.HEIGHT, m.WIDTH, 2), 2047)
+        flow.memory.load_estimate(0, uniform_estimate(-1, 0))
+        flow.write_ctrl(m.CTRL_NORTH_EN)
+        flow.commit_estimate(0)
+        flow.commit_estimate(1)
+        flow.north_frame_start()
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_SAT_COUNT), (m.OK, 307200))
+
+        # Read-only, kept over a SKIP, 0 after a core reset
+        self.assertEqual(flow.access(m.CMD_REG_WRITE, m.REG_SAT_COUNT, 5), (m.BAD_ADDRESS, 5))
+        for address in (0x000D, 0x000F, 0x010C, 0xFF0C):
+            self.assertEqual(flow.access(m.CMD_REG_READ, address), (m.BAD_ADDRESS, 0))
+        self.assertEqual(flow.skip(), 'OK')
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 307200))
+        flow.core_reset(True)
+        self.assertEqual(flow.access(m.CMD_REG_READ, m.REG_SAT_COUNT), (m.IN_RESET, 0))
+        flow.core_reset(False)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, 0))
+
+        # A corrected frame whose estimate or pixels are unknown has no known count
+        flow.write_ctrl(m.CTRL_NORTH_EN)
+        flow.memory.load_estimate(1, uniform_estimate(-1, 0))
+        flow.memory.words[6][3] = None
+        flow.commit_estimate(1)
+        self.assertEqual(flow.north_frame_start(), 'correct')
+        flow.north_frame_end(pixels)
+        self.assertEqual(flow.reg_read(m.REG_SAT_COUNT), (m.OK, None))
+
+
 def run_stream(lanes, engine_time, frames=20, north_delay=200):
     """Drive a flow at 90 frames/s (100 time units a period); returns the accepted frame numbers."""
     flow = m.FrameFlow(lanes)
