@@ -133,3 +133,109 @@ Second review
      - With 4 lanes, taking any frame that found a free buffer accepted 0, 1, 3, 5, ..., not the every other frame that the SoC returns.
      - With LANES = 4, the frame after each accepted one is discarded.
      - model test of the LANES = 4 rule; ``lanes_flow`` and ``lanes_walk`` of the four-lane build (``make bench-lanes4``)
+
+Review of the saturation count
+------------------------------
+
+The specification of ``SAT_COUNT`` (release 1.1) and its change request went
+to a reader who had no part in either, before the RTL patch, with the task of
+breaking them with concrete cases. The fixes are in *Scatter-correction
+engine: interface* (Registers, Where requests meet) and *Scatter-correction
+engine: specification* (Correction pass). Moderate rows were stated but
+unclear; the bench runs are those of the release 1.1 bench (*Test plan*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-1
+     - serious
+     - Pixel 2047 with e = 0 leaves the output at the limit without clipping.
+       Counting outputs at a limit and counting differences out of range give
+       different counts, by much on a bright scene.
+     - A sample counts where the exact difference lies above 2047 or below
+       -2048; a difference at either limit does not count.
+     - model tests; ``sat_count`` frames 0 and 4, ``skip``
+   * - SC-2
+     - serious
+     - East stalled across the last transfer: if the path to the subtraction
+       could stall, the count at E+7 would miss the last samples or come late.
+     - The path from the north port to the subtraction never stalls, so the
+       count is complete at E+7 whatever ``east_ready`` does.
+     - ``sat_count`` frame 0 (east low for 1,000 cycles)
+   * - SC-3
+     - serious
+     - A ``CTRL`` write setting ``BYPASS`` in the cycle that takes a frame's
+       first transfer could give the count or 0.
+     - The frame uses the value held before the write; the write acts from
+       the next frame.
+     - ``sat_count`` frames 0 and 1, ``frame_flow``
+   * - SC-4
+     - serious
+     - Software reading ``SEQUENCE`` and ``SAT_COUNT`` could pair a count with
+       the wrong frame, since the edges of the number's advance and of the
+       publication were not related.
+     - The north number advances and ``STATUS`` bit 10 falls at edge E; a
+       count is tied to its frame by reading ``SEQUENCE``, ``SAT_COUNT``,
+       ``SEQUENCE``.
+     - every count of ``sat_count``; ``malformed``
+   * - SC-5
+     - moderate
+     - "Seven cycles after" could mean E+6 or E+7.
+     - Both documents name edge E+7.
+     - reads at E+6, E+7 and E+8 in ``sat_count`` and ``skip``
+   * - SC-6
+     - moderate
+     - A read at the publishing edge was defined by an event that software
+       cannot see, and a mix of two counts was not ruled out.
+     - The read takes the count as held in its execution cycle, never a mix.
+     - ``sat_count`` frame 1
+   * - SC-7
+     - moderate
+     - A core reset between E and E+7, a read during reset and a read cut by a
+       reset had no stated outcome.
+     - A reset before E+7 cancels the publication; reads during it are
+       IN_RESET and a cut read ABORTED, both with data 0.
+     - ``sat_count`` frame 5, ``skip``, ``resets``
+   * - SC-8
+     - moderate
+     - Back-to-back frames: the next frame's transfers taken before E+7 could
+       land in either count.
+     - They count towards the next frame.
+     - ``sat_count`` frame 2
+   * - SC-9
+     - moderate
+     - With ``LANES`` = 4 every other north frame publishes 0 one frame period
+       later, which slow firmware reads as no clipping.
+     - Stated: the count must be read within the next frame period.
+     - not run (four-lane build has no correction pass run)
+   * - SC-10
+     - moderate
+     - "Counted apart" left open that a transfer counts 0 to 4.
+     - I and Q are separate samples: a pixel counts 0 to 2, a transfer 0 to 4.
+     - model tests; ``sat_count`` frame 0
+   * - SC-11
+     - moderate
+     - Software could not tell release 1.1 from 1.0, whose ``ID`` is the same.
+     - A read of 0x000C out of reset is OK in 1.1 and BAD_ADDRESS in 1.0.
+     - ``ring``
+   * - SC-12
+     - minor
+     - Writes to 0x000C and addresses near it were not stated.
+     - A write to 0x000C and any register address above it is BAD_ADDRESS.
+     - ``ring``, ``sat_count`` frame 1
+   * - SC-13
+     - minor
+     - A ring reset in mid-frame.
+     - It leaves the count and the count in progress.
+     - ``sat_count`` frames 0 and 1
+   * - SC-14
+     - minor
+     - A ``SKIP`` granted between E and E+7.
+     - The publication stands; the skipped frame publishes nothing.
+     - ``sat_count`` frame 2

@@ -220,6 +220,84 @@ whole sign-off run of R14, where other checks ran beside them. The full-frame ru
 After a change to the model or to a stimulus formula, the case files are made
 again with ``python3 tests/gen_cases.py``.
 
+Release 1.1: saturation count
+-----------------------------
+
+The bench of release 1.1 stands as a patch (``eco/bench.patch``) that make
+applies to a copy of ``tb/`` under ``build/eco/src``, because the 1.0 bench
+must stay as it was. It adds one run, ``sat_count``, and checks of
+``SAT_COUNT`` in five others. Every count is compared with the model
+(``saturation_count`` and the frame flow of release 1.1), and every one that
+``sat_count`` reads is read as ``SEQUENCE``, ``SAT_COUNT``, ``SEQUENCE``.
+
+Reads and transfers are placed at exact ``clk`` edges without looking into the
+design. Once a run, the bench times an access from a ``ring_clk`` edge to its
+execution with a read of ``CYCLE`` (107 edges here), then holds the frame's
+last north transfer and releases it so that the read executes at the edge
+wanted, and checks that the transfer was taken there. Reads of ``SEQUENCE`` at
+E (old) and E+1 (new) confirm the timing that this rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - Run
+     - What it checks of the count
+     - Review rows
+   * - ``sat_count``
+     - E0 holds an estimate of I = 1, Q = -1 in every cell. A frame that clips
+       everywhere is cut by a core reset (IN_RESET during it, 0 after, the next
+       frame exact). Frame 0 has 0 to 4 clipping samples a transfer in I and Q,
+       a ``BYPASS`` write in the cycle that takes its first transfer (still
+       corrected), a ring reset mid-frame, and ``east_ready`` low from 3 cycles
+       before its last transfer for 1,000 cycles; a read at E+8 gets 425,344.
+       Frame 1 is bypassed with an estimate (0), a write to 0x000C and a ring
+       reset leave the count, and a read at E+7 returns the old one. Frame 2
+       follows back to back, clips everywhere (614,400, so all 20 bits) and
+       has a ``SKIP`` at E+3. Frame 4 sits at the limits without clipping (0).
+       Frame 5 has a one-cycle core reset between E and E+7, which cancels the
+       publication, and the read it cuts is ABORTED with data 0.
+     - SC-1 to SC-8, SC-10, SC-12 to SC-14
+   * - ``skip``
+     - The whole-frame correction counts 111,231, clipped on both sides in I
+       and Q; a read at E+6 returns 0; a read cut by a core reset is ABORTED
+       with data 0 and the count is 0 afterwards.
+     - SC-1, SC-5, SC-7
+   * - ``malformed``
+     - A frame without estimate counts 0; ``SEQUENCE`` is still old at E.
+     - SC-4
+   * - ``frame_flow``
+     - A bypassed frame with no first-pass frame and a bypassed frame with an
+       estimate both count 0.
+     - SC-3
+   * - ``resets``
+     - A read during a core reset is answered IN_RESET, and the count is 0
+       after a reset in mid-frame.
+     - SC-7
+   * - ``ring``
+     - 0 after reset, read-only, 0x000D, 0x010C and 0xFF0C BAD_ADDRESS, and
+       0x000C as a window address reads slice 4 of word 1.
+     - SC-11, SC-12
+
+The ten runs take 26.5 s together in sign-off's bench check
+(``build/signoff/eco_bench_dev``), ``sat_count`` 6.7 s of it. All ten also
+pass in the four-state simulator at seeds 1, 2, 3 and 7.
+
+Known gaps of these checks:
+
+* The bypassed frame in ``sat_count`` reads E1 with whatever it holds, so a
+  count in bypass is caught by ``frame_flow`` and ``malformed``, where the
+  estimate is known, and not by ``sat_count``.
+* A frame without estimate always follows a count of 0, so a design that did
+  not publish for such a frame would not be seen.
+* The exact limits at I high and Q low come only from the random frame of
+  ``skip``.
+* ``LANES`` = 4, where every other frame publishes 0 (SC-9), is not run.
+* A ``BYPASS`` write one cycle before a first transfer can't be made: while
+  no north frame runs, ``north_ready`` is low in the cycle after any
+  ``CTRL`` write, as in release 1.0. The same cycle and two cycles before are
+  run.
+
 Four-lane build
 ---------------
 
