@@ -204,10 +204,19 @@ $(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
 pin-map: doc/pin_map.csv
 doc/pin_map.csv: $(VIEWS)/sce_pins.csv
 	cp $< $@
-.PHONY: check-pin-map
-check-pin-map: $(VIEWS)/sce_pins.csv
+.PHONY: check-pin-map check-pin-map-bad
+PINS_BUILT ?= $(VIEWS)/sce_pins.csv
+check-pin-map: $(PINS_BUILT)
 	@cmp <(grep -v '^#' $<) <(grep -v '^#' doc/pin_map.csv) \
-		&& echo "pin map of $(VIEW_BUILD) equals doc/pin_map.csv, $$(grep -vc '^#' $<) lines"
+		&& echo "pin map $< equals doc/pin_map.csv, $$(grep -vc '^#' $<) lines"
+
+# The clock pin moved by 1 um in a copy, which must fail
+check-pin-map-bad: $(VIEWS)/sce_pins.csv
+	@mkdir -p build/checks/bad
+	awk -F, -v OFS=, '$$1 == "clk" { $$6 += 1 } { print }' $< > build/checks/bad/pins_moved.csv
+	@if $(MAKE) --no-print-directory check-pin-map PINS_BUILT=build/checks/bad/pins_moved.csv; then \
+		echo "check-pin-map passed a moved pin"; exit 1; fi
+	@echo "check-pin-map fails on a moved pin, as it must"
 $(VIEWS)/sce_func_views.sdc: $(SDC_FILES) scripts/sdc_for_views.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/sdc_for_views.py $(FUNC_SDC) $@
