@@ -288,7 +288,10 @@ publishing edge                       the skipped frame publishes nothing,
                                       since no transfer of it is taken
 ``CTRL`` write that sets ``BYPASS``,  the frame uses the ``BYPASS`` value
 executed in the cycle in which a      held before the write; the write acts
-north frame's first transfer is taken from the next frame on
+north frame's first transfer is taken from the next frame on. While no north
+                                      frame runs, ``north_ready`` is low in
+                                      the cycle after any ``CTRL`` write, so
+                                      no frame starts there
 ``BYPASS`` set at the first transfer  the frame passes unchanged and
 of a frame with an estimate           publishes 0 at edge E+7
 ===================================== ======================================

@@ -283,11 +283,39 @@ The ten runs take 26.5 s together in sign-off's bench check
 (``build/signoff/eco_bench_dev``), ``sat_count`` 6.7 s of it. All ten also
 pass in the four-state simulator at seeds 1, 2, 3 and 7.
 
+Sign-off's mutation draw on the release 1.1 RTL (``build/signoff/eco_function``)
+caught 28 of 30 and 19 of 20 control mutants and left the three survivors of
+1.0 (below), but put no mutant into the count's lines. ``tests/count_mutants.sh``
+aims at them: twelve hand-made mutants of the count and its register, each
+run through ``sat_count``, ``skip``, ``malformed``, ``frame_flow``, ``resets``
+and ``ring`` after the unchanged copy has passed them. All twelve were
+caught:
+
+=== ============================================ ================================
+No. Mutant                                       Caught by
+=== ============================================ ================================
+1   a difference of 2047 counts                  ``sat_count``, ``skip``
+2   a difference of -2048 counts                 ``sat_count``, ``skip``
+3   bypassed frames count                        ``sat_count``
+4   held data counts between transfers           ``sat_count``, ``skip``
+5   publication a cycle early                    ``sat_count``
+6   the last transfer left out                   ``sat_count``
+7   the next frame starts from the last sum      ``sat_count``
+8   the odd pixel's Q never counts               ``sat_count``, ``skip``
+9   the count survives a core reset              ``skip``
+10  bit 0 reads 0                                ``skip``
+11  bits 31..20 read 1                           all six
+12  unchanged frames do not publish              ``sat_count``
+=== ============================================ ================================
+
+``tests/count_mutants.sh --bad`` runs a mutant that changes only a comment;
+it survives, and the probe fails, as it must.
+
 Known gaps of these checks:
 
-* The bypassed frame in ``sat_count`` reads E1 with whatever it holds, so a
-  count in bypass is caught by ``frame_flow`` and ``malformed``, where the
-  estimate is known, and not by ``sat_count``.
+* Of the six runs only ``sat_count`` caught a count in bypassed frames
+  (mutant 3), and its bypassed frame reads E1 with whatever it holds, so the
+  count that such a fault would give there is not known in advance.
 * A frame without estimate always follows a count of 0, so a design that did
   not publish for such a frame would not be seen.
 * The exact limits at I high and Q low come only from the random frame of
