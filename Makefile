@@ -391,7 +391,7 @@ eco-except: $(ECO)/6_3_route.odb
 # Own checks on the ECO layout, with the patched RTL and bench
 .PHONY: eco-own-checks eco-picture
 eco-own-checks: $(ECO)/6_final.odb
-	$(MAKE) own-checks BUILD=$(ECO) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_eco
+	$(MAKE) own-checks CHECK_BUILD=$(ECO) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_eco
 
 eco-picture: doc/layout_eco.png
 doc/layout_eco.png: $(ECO)/6_final.odb flow/image.tcl

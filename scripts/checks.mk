@@ -6,8 +6,11 @@ PYTHON ?= python3
 CHECKS := build/checks
 CHECK_THREADS := 4
 # The routed layout once there is one, else the placed one
-CHECK_LAYOUT = $(firstword $(wildcard $(BUILD)/6_final.def) $(BUILD)/5_place.def)
-CHECK_SYNTH = $(BUILD)/synth/$(TOP).v
+# Build folder of the layout checked: the ECO's is named here, not as BUILD, whose
+# stage rules it would meet
+CHECK_BUILD ?= $(BUILD)
+CHECK_LAYOUT = $(firstword $(wildcard $(CHECK_BUILD)/6_final.def) $(CHECK_BUILD)/5_place.def)
+CHECK_SYNTH = $(CHECK_BUILD)/synth/$(TOP).v
 CHECK_CASES := tests/cases/checks
 # RTL and bench of the layout checked: the patched copy for the ECO
 CHECK_SOURCES ?= .
@@ -40,20 +43,20 @@ endef
 
 # Scan shift through every chain
 check-scan:
-	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_LAYOUT) --chains $(BUILD)/scan_chains.txt \
+	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_LAYOUT) --chains $(CHECK_BUILD)/scan_chains.txt \
 		--threads $(CHECK_THREADS)
 
 # Two links swapped between chains 2 and 3, 500 flops in
-$(CHECKS)/bad/scan_swapped.def: $(BUILD)/scan_chains.txt FORCE
+$(CHECKS)/bad/scan_swapped.def: $(CHECK_BUILD)/scan_chains.txt FORCE
 	@mkdir -p $(@D)
 	awk 'FNR == NR { if ($$1 == 2 && ++two == 500) first = "( " $$2 " SI )"; \
 			if ($$1 == 3 && ++three == 500) second = "( " $$2 " SI )"; next } \
 		first != "" && (at = index($$0, first)) { print substr($$0, 1, at - 1) second substr($$0, at + length(first)); next } \
 		second != "" && (at = index($$0, second)) { print substr($$0, 1, at - 1) first substr($$0, at + length(second)); next } \
-		{ print }' $(BUILD)/scan_chains.txt $(CHECK_LAYOUT) > $@
+		{ print }' $(CHECK_BUILD)/scan_chains.txt $(CHECK_LAYOUT) > $@
 
 check-scan-bad: $(CHECKS)/bad/scan_swapped.def
-	$(call expect_failure,$(PYTHON) scripts/check_scan.py --netlist $< --chains $(BUILD)/scan_chains.txt \
+	$(call expect_failure,$(PYTHON) scripts/check_scan.py --netlist $< --chains $(CHECK_BUILD)/scan_chains.txt \
 		--threads $(CHECK_THREADS) --work $(CHECKS)/bad/scan --figures $(CHECKS)/bad/scan.txt,scan)
 
 # Four-state reset of the RTL and the synthesized netlist
@@ -137,7 +140,7 @@ check-frame-cycles-bad:
 
 # Synthesized size against the plan
 check-size:
-	$(PYTHON) scripts/check_size.py --report $(BUILD)/synth/results.txt
+	$(PYTHON) scripts/check_size.py --report $(CHECK_BUILD)/synth/results.txt
 
 check-size-bad:
 	$(call expect_failure,$(PYTHON) scripts/check_size.py --report $(CHECK_CASES)/size_over_plan.txt \
