@@ -25,8 +25,14 @@ R12   DRC, 5 draws         44,497         n/a        n/a        n/a       n/a   
 R13   RTL bench, L=4       n/a            n/a        n/a        n/a       n/a      n/a   n/a          r13_four_lanes.rst
 R14   sign-off (PASS)      44,497         +30.7      0          +5.8      0        0     31,792       r14_make_signoff.rst
 R15   release (PASS)       44,497         +30.7      0          +5.8      0        0     31,792       r15_release.rst
+R16   ECO on 1.0, 5 runs   45,057         +24.0 (f)  0          +13.9 (f) n/a      0     n/a          r16_eco.rst
+R17   1.0 and ECO sign-off 44,497; 45,057 +30.7;     0          +5.8;     0        0; 0  31,792;      r17_make_signoff_1_1.rst
+      (PASS, both)                        +31.5                 +6.0                     31,854
+R18   release 1.1 (PASS)   45,057         +31.5      0          +6.0      0        0     31,854       r18_release_1_1.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
+R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
+database of R14; R17 signed off both releases in one ``make signoff``.
 Cells count every instance but the macros, fill, taps and decaps, and area
 counts the cells and the 25,434 um2 of macros. Overflow is the global
 router's. DRC is the router's own markers for flow runs, and the markers

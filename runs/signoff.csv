@@ -15,3 +15,20 @@ sce,setup_slack_ns,0.030688
 sce,synth_cells,32664
 sce,timed_endpoints,34960
 sce,wire_length_um,539342
+sce_eco,bench_busy_from_ns,273118
+sce_eco,bench_busy_to_ns,307658
+sce_eco,bench_pair_cycles,4800
+sce_eco,cell_area_um2,6419.97
+sce_eco,core_area_um2,58320
+sce_eco,die_area_um2,59492.2
+sce_eco,eco_nets_rerouted,2030
+sce_eco,excepted_endpoints,400
+sce_eco,exceptions,10
+sce_eco,hold_slack_ns,0.006014
+sce_eco,max_delays_ns,0.868
+sce_eco,period_ns,0.868
+sce_eco,power_mw,138.982
+sce_eco,setup_slack_ns,0.031474
+sce_eco,synth_cells,33188
+sce_eco,timed_endpoints,35160
+sce_eco,wire_length_um,549919
