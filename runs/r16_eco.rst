@@ -45,25 +45,72 @@ equivalence check of the layout against it had not ended after 20 minutes
 Runs
 ----
 
-===== ============================================= ======== ======= ============================================
-Run   Change                                        Setup    Hold    Result
-===== ============================================= ======== ======= ============================================
-A     flags registered, then popcount, 20-bit add   -286.5   +13.8   the count's adder came out as a 13-level
-      and publish in one cycle; 1.0 synthesis                        ripple behind a weak scan flop (176 ps at
-      settings                                                       13 fF), cells up to 18 um from their start
-B     the popcount registered instead of the flags; -18.5    +10.9   count paths met; a 1.0 path
-      the count's logic built for 350 ps                             (``req_addr[15]`` to ``link_rdata[24]``)
-      (``eco/synth.sdc``)                                            slower for the new loads on its nets
-C     setup and hold repair on placement estimates  +24.0    +13.7   the estimates showed 1.0 paths failing that
-      with the 1.0 cells held                                        pass when routed; 216 repair cells, one 1.0
-                                                                     cell moved a site
-D     repair on global routes, with 1.0 nets held   +17.6    +13.7   19 new registers on one clock leaf (11 to
-      too unless they reach a new cell; hold to                      30 sinks) made it later and cut a lane's
-      15 ps                                                          ``product_first`` path; the repair still
-                                                                     shifted four 1.0 cells by a site or two
-E     at most two new sinks a clock leaf; shifted   +24.0    +13.9   0 router violations, 0 1.0 cells moved,
-      1.0 cells put back before legalisation                         99 repair cells
-===== ============================================= ======== ======= ============================================
+Every run swept the same 282 cells and left 0 router violations. Cells added
+count the cone cells and new registers, plus the repair's; moved counts 1.0
+cells off their place; wires off counts the nets whose wires the stage took
+off before routing. Before the ECO, 1.0 reads +23.7 ps and +13.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 7 8 8 8 22
+
+   * - Run
+     - Change
+     - Added
+     - Moved
+     - Wires off
+     - Setup (ps)
+     - Hold (ps)
+     - Result
+   * - A
+     - flags registered, then popcount, 20-bit add and publish in one cycle;
+       1.0 synthesis settings
+     - 684 (666 + 18 hold)
+     - not checked
+     - 747
+     - -286.5
+     - +13.8
+     - the count's adder came out as a 13-level ripple behind a weak scan
+       flop (176 ps at 13 fF), cells up to 18 um from their start
+   * - B
+     - the popcount registered instead of the flags; the count's logic built
+       for 350 ps (``eco/synth.sdc``)
+     - 784 (743 + 41 hold)
+     - not checked
+     - 743
+     - -18.5
+     - +10.9
+     - count paths met; a 1.0 path (``req_addr[15]`` to
+       ``link_rdata[24]``) slower for the new loads on its nets
+   * - C
+     - setup and hold repair on placement estimates, with the 1.0 cells held
+     - 919 by sign-off's frozen check
+     - 1
+     - 692
+     - +24.0
+     - +13.7
+     - the estimates showed 1.0 paths failing that pass when routed; sign-off
+       counted 2,199 nets rerouted and one 1.0 cell moved a site
+   * - D
+     - repair on global routes, with 1.0 nets held too unless they reach a
+       new cell; hold to 15 ps
+     - 815 (743 + 72)
+     - 4
+     - 752
+     - +17.6
+     - +13.7
+     - 19 new registers on one clock leaf (11 to 30 sinks) made it later and
+       cut a lane's ``product_first`` path; the repair shifted four 1.0 cells
+       by a site or two
+   * - E
+     - at most two new sinks a clock leaf; shifted 1.0 cells put back before
+       legalisation
+     - 842 (743 + 99)
+     - 0
+     - 770
+     - +24.0
+     - +13.9
+     - the ECO of release 1.1; sign-off counted 2,030 nets rerouted (R17)
 
 Run E is the ECO of release 1.1. Its log::
 
