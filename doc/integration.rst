@@ -90,8 +90,9 @@ array offset by half a pitch in both directions, with no bump over the
 keep-out: 24 VDD and 22 VSS bumps land on the block. ``make bumps`` writes
 the feed points under them, which the sign-off configuration lists.
 
-On the busy workload the block draws 138.8 mW at TT, 198 mA on each
-rail, and its static drop is 0.81% on VDD and 0.85% on VSS (R14).
+On the busy workload the block draws 139.0 mW at TT in release 1.1 (138.8 mW
+in 1.0), 199 mA on each rail, and its static drop is 0.81% on VDD and 0.85%
+on VSS in both releases (R17, R14).
 The specification's 3% belongs to the block alone: the SoC grid's drop from
 the supply to the bumps adds to it, so the top must budget that part
 separately.
@@ -103,10 +104,10 @@ Clocks
 (100 MHz) the ring node. The two are asynchronous, and every crossing between
 them is synchronized inside the block. The port budgets count from the mean
 clock arrival at the block's registers, so the top must balance its clock
-tree to the block's insertion delay: 286 ps for ``clk`` and
-107 ps for ``ring_clk`` at SS (175 and 63 ps at FF),
-from the ``clk`` and ``ring_clk`` pins (R14). The Liberty models include
-that latency in their arcs.
+tree to the block's insertion delay: in release 1.1, 287 ps for ``clk`` and
+107 ps for ``ring_clk`` at SS (175 and 64 ps at FF), from the ``clk`` and
+``ring_clk`` pins (R17; 1.0 reads 1 ps less, R14). The Liberty models
+include that latency in their arcs.
 
 Resets and software order
 -------------------------
@@ -139,6 +140,13 @@ again. Frames already binned are computed before the engine goes idle.
 Frames that arrive while ENABLE is clear keep their place in the north order
 and pass the correction pass unchanged.
 
+Release 1.1 adds ``SAT_COUNT`` (0x000C), the samples that the correction of
+the last north frame clipped. Read 0x000C once after reset to tell the
+releases apart (OK in 1.1, BAD_ADDRESS in 1.0). To tune kernels against it,
+read ``SEQUENCE``, ``SAT_COUNT`` and ``SEQUENCE`` once a frame period: where
+both north numbers agree, the count belongs to the frame before that number
+(*Scatter-correction engine: interface*, Registers).
+
 Correction-pass DMA
 -------------------
 
@@ -167,17 +175,19 @@ Scan is full, with eight chains stitched by place after the first global
 placement: chains 0 to 6 hold the core flops, on ``clk``, and chain 7 the
 ring-domain flops, on ``ring_clk``. No chain mixes domains or ends on a
 synchronizer's first stage. Scan flops invert (ASAP7's scan flop has only
-QN), so a chain of an odd number of flops gives its input inverted. Chains 0
-to 6 hold 1,040 to 1,042 flops and chain 7 holds 113. ``make own-checks``
+QN), so a chain of an odd number of flops gives its input inverted. In
+release 1.1 chains 0, 1 and 3 to 6 hold 1,040 or 1,041 flops, chain 2 holds
+1,092, since the 50 registers of the saturation count joined it, and chain 7
+holds 113 (in 1.0 chains 0 to 6 hold 1,040 to 1,042). ``make own-checks``
 flushes every chain in simulation of the routed netlist and prints each
 chain's length and polarity. Shift runs both clocks
 at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
 every clock gate and holds the macros' chip enables off. The six reset
 synchronizer flops are not on a chain. In functional mode both test inputs
 must be tied low. The scan inputs have the least hold slack of the block:
-+5.8 ps at FF from ``scan_in[3]`` to its chain's first flop with an
-external minimum delay of 0 (R14), so a scan input must change no earlier
-than the block's mean clock arrival.
++6.0 ps at FF in release 1.1 (+5.8 ps in 1.0) from ``scan_in[3]`` to its
+chain's first flop with an external minimum delay of 0 (R17, R14), so a
+scan input must change no earlier than the block's mean clock arrival.
 
 Figures that rest on abstract or typical views
 ----------------------------------------------

@@ -10,47 +10,60 @@ ASAP7 block of 272.70 x 218.16 um at 1.152 GHz with 17 SRAM macros,
 floorplanned around its coefficient crossbar above the pixel die's TSV
 field.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout_eco.png)
 
-**Status: release 1.0, SIGNOFF PASS.** `make signoff` rebuilt the block
-from an empty build folder at commit `43ecd45` and passed all 28 applicable
-sign-off checks and every own check (run R14); the release bars passed on
-the same build (R15). The pending list is empty. The release note is
-`doc/release.rst`.
+**Status: release 1.1, SIGNOFF PASS.** Release 1.1 (commit `d4bab30`) is
+release 1.0 (commit `43ecd45`) with one more read-only register, `SAT_COUNT`
+at 0x000C, the count of samples that the correction of the last north frame
+clipped. It was made as a functional ECO on the routed 1.0 database: 842
+cells added, 282 swept, no 1.0 cell moved, ports, pins, outline and clock tree
+kept (R16). `make signoff` at `d4bab30` rebuilt release 1.0 from an empty
+build folder bit for bit, applied the ECO, and passed every applicable
+sign-off check and every own check on both layouts (R17); the release bars
+passed on the ECO layout (R18). The pending list is empty. The release note
+is `doc/release.rst`, and the project's tools are listed in
+`tools/README.rst`.
 
 ## Targets
 
-Measured figures come from R14 unless the row names another run of the runs
-table under `runs/`. The SRAMs have typical-only timing views (derated 10%)
-and no power model beyond the specified estimates, so timing, power and IR
-figures that involve them are estimates.
+Release 1.1's figures come from R17 unless the row names another run of the
+runs table under `runs/`; release 1.0's are given where they differ, from
+R14 (R17 repeated them). The SRAMs have typical-only timing views (derated
+10%) and no power model beyond the specified estimates, so timing, power and
+IR figures that involve them are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +30.7 ps (TT +156.0, FF +208.3) | R14 |
-| Hold at SS and FF, 8 ps | slack >= 0 | SS +18.4 ps, FF +5.8 ps | R14 |
-| Ring clock and scan shift | 10 ns | shift setup +627.2 ps at SS, hold +5.8 ps at FF | R14 |
-| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 21.6 ps | R14 |
-| Throughput, cycles between pair results | 4,800 | 4,800 | bench `workload`, R14 |
-| Cycles per complex frame | at most 11,525,000 | 11,521,002 | full-frame run, R14 |
-| Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes | own check `fetch`, R14 |
-| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 54.9% routed | R14 |
-| TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire | own check `layout`, R14 |
-| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | R14 |
-| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (138.8 mW) | R14, R10 |
-| SLVT share | at most 32% of cells | 10.8% | own check `vt`, R14 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in six draws of 124 of 616 windows, LVS clean | R14, R12 |
-| Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 32,664 synthesized, 44,497 placed | R01, R14 |
-| `LANES` = 4 | 45 frames/s, every other frame discarded | walk and frame-discard rule pass in RTL simulation | R13 |
+| Target | Specification | Release 1.1 (`d4bab30`) | Release 1.0 (`43ecd45`) where it differs | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +31.5 ps (TT +157.1, FF +208.3) | +30.7 ps (TT +156.0) | R17, R14 |
+| Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +18.4, FF +5.8 | R17, R14 |
+| Ring clock and scan shift | 10 ns | shift setup +616.3 ps at SS, hold +6.0 ps at FF | +627.2, +5.8 | R17, R14 |
+| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 26.9 ps | 21.6 ps | R17, R14 |
+| Throughput, cycles between pair results | 4,800 | 4,800 | | bench `workload`, R17 |
+| Cycles per complex frame | at most 11,525,000 | 11,521,002 | | full-frame run, R17 |
+| Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes | | own check `fetch`, R17 |
+| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 55.0% routed | 54.9% | R17 |
+| TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire | | own check `layout`, R17 |
+| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | | R17 |
+| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW) | same drop at 138.8 mW | R17, R14 |
+| SLVT share | at most 32% of cells | 11.0% | 10.8% | own check `vt`, R17 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in six draws, LVS clean | R17, R12 |
+| Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 33,188 in the patched netlist, 45,057 placed | 32,664 synthesized, 44,497 placed | R01, R17 |
+| `SAT_COUNT` (release 1.1) | per interface, Registers | ten bench runs pass against the model, twelve hand-made mutants caught | absent (0x000C answers BAD_ADDRESS) | R17, test plan |
+| ECO (release 1.1) | no 1.0 cell moved, ports, pins, outline and clock tree kept | 0 moved, 842 added (743 by the synthesis difference), 282 swept, 2,030 nets rerouted | | R16, R17 |
+| `LANES` = 4 | 45 frames/s, every other frame discarded | walk and frame-discard rule pass in RTL simulation (1.0 RTL) | | R13 |
 
 ## What is closed and what is open
 
-Closed: function against the reference model (nine bench runs, coverage
-99.6% of lines and 99.0% of branches, 28 of 30 and 19 of 20 mutants caught,
-gate-level runs on both netlists), timing in both modes at every corner,
-power and IR drop on a busy engine, layout rules in the sampled windows,
-LVS, scan (eight chains flushed), equivalence of both netlists with the
-RTL, and a layout that repeats bit for bit from an empty build folder (R11).
+Closed, for both releases: function against the reference model (1.0: nine
+bench runs; 1.1: ten, with the saturation count; coverage 99.6% of lines and
+99.0% of branches, 28 of 30 and 19 of 20 mutants caught, gate-level runs on
+both netlists), timing in both modes at every corner, power and IR drop on a
+busy engine, layout rules in the sampled windows, LVS, scan (eight chains
+flushed), equivalence of both netlists with the RTL, and layouts that repeat
+bit for bit from an empty build folder (R11, R17). For release 1.1 also: the
+review of the change (SC-1 to SC-14, all but SC-9 covered by a run), twelve
+hand-made mutants of the count caught, and the ECO's `[frozen]` table met
+against the routed 1.0 database.
 
 Open, and listed so that nobody mistakes them for checks that passed:
 
@@ -65,20 +78,27 @@ Open, and listed so that nobody mistakes them for checks that passed:
   out. R05's vectorless estimate, with about four times the logic power of the
   busy workload, gave 3.1% (VDD) and 3.9% (VSS) of drop beside the keep-out,
   over the limit, so the real margin on IR drop is not known.
-- FF hold closes with +5.8 ps on a scan input (`scan_in[3]` to its chain's
-  first flop, against an external minimum delay of 0). Inside the block the
-  least FF hold slack is +16.8 ps, into an estimate SRAM, and +24.6 ps
+- FF hold closes with +6.0 ps in release 1.1 (+5.8 ps in 1.0) on a scan
+  input (`scan_in[3]` to its chain's first flop), against an external
+  minimum delay of 0. In 1.0 the least FF hold
+  slack inside the block is +16.8 ps, into an estimate SRAM, and +24.6 ps
   between registers (R14). Flat timing at a top has been seen to lose 4 to
   6 ps of hold against a block timed alone, so the top must time hold
   across the boundary flat.
-- `LANES` = 4 is simulated only in two short runs (R13); a whole four-lane
-  frame and the correction pass at four lanes are not.
+- `LANES` = 4 is simulated only in two short runs of the 1.0 RTL (R13); a
+  whole four-lane frame, the correction pass at four lanes and the count's
+  review row SC-9 (every other frame publishes 0) are not.
+- Sign-off's mutation draw put no mutant into the count's lines; the twelve
+  hand-made mutants of `tests/count_mutants.sh` stand in for it.
+- The ECO's timing repair and legalisation were judged on the flow's own
+  estimates (R16) and then by sign-off (R17); the ECO has no spare cells, so
+  a later change of this kind needs the same ECO stage again.
 - West and north sequence numbers are 16 bits: the north order must not
   fall 65,536 frames behind (specification, Frame flow).
 - Three mutants survive (2, 25, 107). The test plan argues that each is
   equivalent under legal use; 25 shows only past the 65,536-frame limit.
-- The sign-off RTL check rests 581 of 24,895 compare points on random
-  cycles rather than a proof.
+- The sign-off RTL check rests 581 of 24,895 compare points (582 of 25,045
+  in 1.1) on random cycles rather than a proof.
 
 ## Running it
 
@@ -92,14 +112,16 @@ equivalence tools, their versions and the step each one runs are listed in
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from a fresh checkout |
-| `make ci` | the reference model's unit tests; sign-off `lock,design,bench,mutants,coverage`; the four-lane bench; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check |
-| `make gds` | every stage to the routed, merged GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make ci` | the reference model's unit tests; sign-off `lock,design,bench,mutants,coverage` for 1.0 and for 1.1 (`signoff/sce_eco.toml`, on the patched copy); the four-lane bench; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check |
+| `make gds` | every stage of release 1.0 to the routed, merged GDS |
+| `make eco-gds` | release 1.1: the patched copy of the sources, its synthesis and difference, the ECO on the routed 1.0 database, its GDS (`eco-reports`, `eco-own-checks` for its timing and own checks) |
+| `make views` | the hand-off views of release 1.1 from the ECO database: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0) |
+| `make signoff` | a clean rebuild of 1.0 to GDS, the ECO, and the whole sign-off run and the project's own checks on both layouts |
 | `make own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size |
+| `tests/count_mutants.sh` | twelve hand-made mutants of the saturation count through the six runs that read it |
 | `make bench-lanes4` | the testbench at `LANES` = 4 |
 | `make model-tests` | unit tests of the reference model |
-| `tests/run_bench.sh` | the nine bench runs in Verilator; `tests/run_bench.sh full_frame` the full frame |
+| `tests/run_bench.sh` | the nine bench runs of 1.0 in Verilator (`SOURCE_ROOT=build/eco/src` for the 1.1 copy); `tests/run_bench.sh full_frame` the full frame |
 
 `build/` holds everything generated. Make it a link to a scratch folder
 before the first run. The layout repeats exactly at the pinned thread count
@@ -113,8 +135,9 @@ before the first run. The layout repeats exactly at the pinned thread count
 | `rtl/`, `sim/` | RTL, one module per file; behavioural models of the macros and the clock-gate cell |
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | testbench, case generator and cases, model unit tests |
+| `eco/` | release 1.1: the RTL and bench patches, the design file of the patched copy, the ECO synthesis constraints |
 | `constraints/` | SDC by mode: `func`, `shift` |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, views and checks |
-| `signoff/` | sign-off configuration, locked targets and pending items |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and its netlist difference, views and checks |
+| `signoff/` | sign-off configurations of 1.0 (`sce.toml`) and 1.1 (`sce_eco.toml`), locked targets and pending items |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names a tool |
