@@ -145,7 +145,11 @@ goals:
 
 * No 1.0 cell moves (``cells_moved`` = 0), since a locked placement is what
   makes the ECO an ECO; run C's single moved cell is why the stage now
-  fails when one does.
+  fails when one does. That guard compares every 1.0 cell's place and master
+  with the start; in run D it listed the four shifted cells, when it only
+  printed them, and the stop on a non-empty list was added before run E.
+  It has not been seen to stop a run since, because run E moves nothing;
+  sign-off's frozen check failed on run C's moved cell independently.
 * Cells added at most 900: the synthesis difference of 743 cells, plus the
   repair's buffers and resized cells on the new nets (99 in run E), with
   room for about 60 more if a later patch needs them.
