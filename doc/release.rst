@@ -21,7 +21,9 @@ signed off beside 1.1. After R17 one change touched the make files: the own
 checks take the ECO's build folder as ``CHECK_BUILD`` instead of ``BUILD``,
 under which make had met the ECO's stages as second recipes of the 1.0
 stage rules. ``make eco-own-checks`` on the R17 layout then gave the same
-results, without those warnings.
+results, without those warnings. The probe of hand-made mutants of the count
+(``tests/count_mutants.sh``) also came after ``d4bab30``; it reads the same
+patched sources and changes no build.
 
 Release 1.1
 -----------
