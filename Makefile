@@ -14,11 +14,20 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 RTL_PARAMETERS ?= LANES 8
 SLVT_LIMIT_PCT := 32
-FUNC_SDC := constraints/sce_func.sdc
-SHIFT_SDC := constraints/sce_shift.sdc
+# Constraints by mode: SDC_PREFIX followed by the mode's name
+SDC_PREFIX := constraints/sce_
+FUNC_SDC := $(SDC_PREFIX)func.sdc
+SHIFT_SDC := $(SDC_PREFIX)shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 SIGNOFF_CONFIG := signoff/sce.toml
+# Stage scripts; the 1.25 GHz grade names some of its own
+FLOORPLAN_TCL := flow/floorplan.tcl
+GPLACE_TCL := flow/global_place.tcl
+PLACE_TCL := flow/place.tcl
+CTS_TCL := flow/cts.tcl
+GROUTE_TCL := flow/global_route.tcl
+ROUTE_TCL := flow/route.tcl
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
@@ -64,11 +73,11 @@ $(SYNTH_NETLIST): $(BUILD)/synth.key
 # Floorplan, with the scan flops swapped in
 floorplan: $(FLOORPLAN_DB)
 $(BUILD)/floorplan.key: $(SYNTH_NETLIST) FORCE
-	$(call key,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(PNR_VERSION))
+	$(call key,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_COMMON) $(FLOORPLAN_TCL) flow/scan_swap.tcl,$(PNR_VERSION))
 $(FLOORPLAN_DB): $(BUILD)/floorplan.key
 	env FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
-		$(call pnr_run,flow/floorplan.tcl,$(LOGS)/floorplan.log)
-	@grep -h "^Outline\|^Keep-out\|^Lanes\|^Banks\|^Scan" $(LOGS)/floorplan.log
+		$(call pnr_run,$(FLOORPLAN_TCL),$(LOGS)/floorplan.log)
+	@grep -h "^Outline\|^Keep-out\|^Lanes\|^Banks\|^Scan\|^Pins" $(LOGS)/floorplan.log
 
 # Power grid
 pdn: $(PDN_DB)
@@ -81,22 +90,22 @@ $(PDN_DB): $(BUILD)/pdn.key
 # Global placement and scan chains
 global-place: $(GPLACE_DB)
 $(BUILD)/gplace.key: $(PDN_DB) FORCE
-	$(call key,$(PDN_DB) $(SDC_FILES) $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+	$(call key,$(PDN_DB) $(SDC_FILES) $(FLOW_COMMON) $(GPLACE_TCL) flow/scan_stitch.tcl,$(PNR_VERSION))
 $(GPLACE_DB): $(BUILD)/gplace.key
 	env FLOW_DB=$(PDN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ FLOW_SCAN_REPORT=$(BUILD)/scan_chains.txt \
-		$(call pnr_run,flow/global_place.tcl,$(LOGS)/global_place.log)
+		$(call pnr_run,$(GPLACE_TCL),$(LOGS)/global_place.log)
 	@grep -h "^Scan" $(LOGS)/global_place.log
 
 # Checks through global placement, in both modes. A constraint that names nothing
 # shows as a warning of the timer, which fails here.
 ci-checks: $(BUILD)/ci_func.txt $(BUILD)/ci_shift.txt
 $(BUILD)/ci_%.key: $(GPLACE_DB) FORCE
-	$(call key,$(GPLACE_DB) constraints/sce_$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/ci_checks.tcl,$(PNR_VERSION))
+	$(call key,$(GPLACE_DB) $(SDC_PREFIX)$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/ci_checks.tcl,$(PNR_VERSION))
 $(BUILD)/ci_%.txt: $(BUILD)/ci_%.key
-	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=constraints/sce_$*.sdc FLOW_OUT=$@ \
+	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=$(SDC_PREFIX)$*.sdc FLOW_OUT=$@ \
 		$(call pnr_run,flow/ci_checks.tcl,$(LOGS)/ci_$*.log)
 	@if grep -E "$(PNR_NOTHING_FOUND)" $(LOGS)/ci_$*.log; then \
-		echo "constraints/sce_$*.sdc names objects that do not exist"; rm -f $@; exit 1; fi
+		echo "$(SDC_PREFIX)$*.sdc names objects that do not exist"; rm -f $@; exit 1; fi
 	@tail -1 $(LOGS)/ci_$*.log
 
 ci-flow: ci-checks
@@ -116,40 +125,40 @@ $(BUILD)/equivalence.txt: $(BUILD)/equivalence.key
 # Detailed placement and the placed reports
 place: $(PLACE_DB)
 $(BUILD)/place.key: $(GPLACE_DB) FORCE
-	$(call key,$(GPLACE_DB) $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl flow/report.tcl,$(PNR_VERSION))
+	$(call key,$(GPLACE_DB) $(SDC_FILES) $(FLOW_COMMON) $(PLACE_TCL) flow/report.tcl,$(PNR_VERSION))
 $(PLACE_DB): $(BUILD)/place.key
 	env FLOW_DB=$(GPLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
-		$(call pnr_run,flow/place.tcl,$(LOGS)/place.log)
+		$(call pnr_run,$(PLACE_TCL),$(LOGS)/place.log)
 	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/place.log >> $(BUILD)/5_place.summary.txt
 	@cat $(BUILD)/5_place.summary.txt
 
 # Clock tree, with setup and hold repaired against it at both corners
 cts: $(CTS_DB)
 $(BUILD)/cts.key: $(PLACE_DB) FORCE
-	$(call key,$(PLACE_DB) $(SDC_FILES) $(FLOW_COMMON) flow/cts.tcl flow/report.tcl,$(PNR_VERSION))
+	$(call key,$(PLACE_DB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) flow/report.tcl,$(PNR_VERSION))
 $(CTS_DB): $(BUILD)/cts.key
 	env FLOW_DB=$(PLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
-		$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
+		$(call pnr_run,$(CTS_TCL),$(LOGS)/cts.log)
 	@grep -h "^Clock tree: [0-9]" $(LOGS)/cts.log
 	@cat $(BUILD)/6_1_cts.summary.txt
 
 # Global route, repair on its estimates, and fill
 global-route: $(GROUTE_DB)
 $(BUILD)/groute.key: $(CTS_DB) FORCE
-	$(call key,$(CTS_DB) $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl,$(PNR_VERSION))
+	$(call key,$(CTS_DB) $(SDC_FILES) $(FLOW_COMMON) $(GROUTE_TCL) flow/report.tcl,$(PNR_VERSION))
 $(GROUTE_DB): $(BUILD)/groute.key
 	env FLOW_CLOCK_TREE=1 FLOW_DB=$(CTS_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
-		$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
+		$(call pnr_run,$(GROUTE_TCL),$(LOGS)/global_route.log)
 	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/global_route.log | tail -2
 	@cat $(BUILD)/6_2_groute.summary.txt
 
 # Detailed route on the signal layers; the router must leave no violation
 route: $(ROUTE_DB)
 $(BUILD)/route.key: $(GROUTE_DB) FORCE
-	$(call key,$(GROUTE_DB) $(FUNC_SDC) $(FLOW_COMMON) flow/route.tcl,$(PNR_VERSION))
+	$(call key,$(GROUTE_DB) $(FUNC_SDC) $(FLOW_COMMON) $(ROUTE_TCL),$(PNR_VERSION))
 $(ROUTE_DB): $(BUILD)/route.key
 	env FLOW_CLOCK_TREE=1 FLOW_DB=$(GROUTE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
-		$(call pnr_run,flow/route.tcl,$(LOGS)/route.log)
+		$(call pnr_run,$(ROUTE_TCL),$(LOGS)/route.log)
 	@grep -h "^Route:" $(LOGS)/route.log
 	@if grep -q "^Route: [1-9]" $(LOGS)/route.log; then rm -f $@; exit 1; fi
 
@@ -164,9 +173,9 @@ $(FINAL_DB): $(BUILD)/final.key
 # Timing on extracted parasitics, each mode at both corners
 reports: $(foreach mode,$(MODES),$(BUILD)/6_final.$(mode).txt)
 $(BUILD)/final_%.key: $(FINAL_DB) FORCE
-	$(call key,$(FINAL_DB) constraints/sce_$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/final_report.tcl,$(PNR_VERSION))
+	$(call key,$(FINAL_DB) $(SDC_PREFIX)$*.sdc $(SDC_FILES) $(FLOW_COMMON) flow/final_report.tcl,$(PNR_VERSION))
 $(BUILD)/6_final.%.txt: $(BUILD)/final_%.key
-	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=constraints/sce_$*.sdc FLOW_OUT=$@ \
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=$(SDC_PREFIX)$*.sdc FLOW_OUT=$@ \
 		$(call pnr_run,flow/final_report.tcl,$(LOGS)/final_$*.log)
 	@sed 's/^/$*: /' $@
 
@@ -241,14 +250,16 @@ $(BUILD)/power_sources.toml: $(PDN_DB) $(FLOW_COMMON) flow/bumps.tcl
 	@grep -h "^Bumps" $(LOGS)/bumps.log
 
 # Layout pictures, placed and routed
-picture: doc/layout_placed.png
-doc/layout_placed.png: $(PLACE_DB) flow/image.tcl
+PLACED_PICTURE := doc/layout_placed.png
+picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(PLACE_DB) flow/image.tcl
 	env FLOW_DEF=$(BUILD)/5_place.def FLOW_IMAGE=$(BUILD)/5_place.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image.log 2>&1
 	cp $(BUILD)/5_place.png $@
 
-layout-picture: doc/layout.png
-doc/layout.png: $(FINAL_DB) flow/image.tcl
+LAYOUT_PICTURE := doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FINAL_DB) flow/image.tcl
 	env FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$(BUILD)/6_final.png FLOW_IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(LOGS)/image_final.log 2>&1
 	cp $(BUILD)/6_final.png $@
@@ -279,15 +290,21 @@ endif
 # Sign-off: every stage from a clean build folder to GDS, then the sign-off run and
 # the own checks. Its failures are the next work, listed in signoff/pending.
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(FAST)
 	$(MAKE) gds bumps reports layout-picture
 	$(MAKE) check-sources
 	$(MAKE) eco-gds eco-reports eco-picture
+	$(MAKE) fast-gds fast-bumps fast-reports fast-layout-picture
+	$(MAKE) fast-check-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) fast-own-checks || status=1; \
+	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def; do \
+		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
 	exit $$status
 
 # Reference model unit tests
@@ -399,7 +416,57 @@ doc/layout_eco.png: $(ECO)/6_final.odb flow/image.tcl
 		$(IMAGE_TOOL) -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(ECO)/logs/image_final.log 2>&1
 	cp $(ECO)/6_final.png $@
 
-# Continuous integration
+# Release 1.2: the 1.25 GHz grade, a new implementation of the release 1.1 function
+# (the patched copy under the ECO's folder) at an 800 ps core period, in the same
+# outline and pins. It runs the stage rules above in a make of its own, with its own
+# constraints, settings, stage scripts where they differ, and build folder:
+# make fast-gds, fast-reports, fast-own-checks and so on.
+FAST := build/fast
+FAST_SIGNOFF_CONFIG := signoff/sce_fast.toml
+FAST_SIGNOFF_OUT ?= build/signoff/sce_fast
+FAST_SDC_FILES := constraints/sce_env.sdc $(wildcard constraints/fast/*.sdc)
+FAST_VARIABLES := BUILD=$(FAST) RTL_FILES='$(ECO_RTL_FILES)' \
+	SDC_PREFIX=constraints/fast/sce_fast_ SDC_FILES='$(FAST_SDC_FILES)' \
+	FUNC_SDC=constraints/fast/sce_fast_func.sdc SHIFT_SDC=constraints/fast/sce_fast_shift.sdc \
+	FLOW_COMMON='$(FLOW_COMMON) flow/settings_fast.tcl' \
+	FLOORPLAN_TCL=flow/fast/floorplan.tcl CTS_TCL=flow/fast/cts.tcl GROUTE_TCL=flow/fast/global_route.tcl \
+	SIGNOFF_CONFIG=signoff/sce_fast.toml SIGNOFF_OUT=build/signoff/sce_fast \
+	LAYOUT_PICTURE=doc/layout_fast.png PLACED_PICTURE=doc/layout_fast_placed.png \
+	VIEW_BUILD=$(FAST) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_fast CHECK_PERIOD_NS=0.8
+.PHONY: fast-%
+fast-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_SYNTH_VARIABLES) $*
+
+# Timing by class (failing and near paths, setup at SS and hold at FF) and clock
+# arrival by clock gate, on the final layout's extracted parasitics
+NEAR_PS ?= 30
+.PHONY: timing-classes gate-skew gap
+timing-classes: $(BUILD)/6_final.func.txt flow/timing_classes.tcl
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SPEF=$(BUILD)/6_final.func.spef \
+		FLOW_NEAR_PS=$(NEAR_PS) FLOW_OUT=$(BUILD)/6_final.classes.txt \
+		$(call pnr_run,flow/timing_classes.tcl,$(LOGS)/timing_classes.log)
+	@cat $(BUILD)/6_final.classes.txt
+gate-skew: $(BUILD)/6_final.func.txt flow/gate_skew.tcl
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(FINAL_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SPEF=$(BUILD)/6_final.func.spef \
+		FLOW_OUT=$(BUILD)/6_final.gate_skew.txt $(call pnr_run,flow/gate_skew.tcl,$(LOGS)/gate_skew.log)
+	@grep "gate \|g_lane" $(BUILD)/6_final.gate_skew.txt
+
+# The 1.1 layout timed with the grade's constraints: the gap that the grade closes
+GAP := build/fast_gap
+gap: $(ECO)/6_final.odb flow/final_report.tcl flow/timing_classes.tcl flow/gate_skew.tcl
+	@mkdir -p $(GAP)
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ECO)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
+		FLOW_OUT=$(GAP)/eco_800.func.txt $(call pnr_run,flow/final_report.tcl,$(GAP)/final_report.log)
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ECO)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
+		FLOW_SPEF=$(GAP)/eco_800.func.spef FLOW_NEAR_PS=$(NEAR_PS) FLOW_OUT=$(GAP)/eco_800.classes.txt \
+		$(call pnr_run,flow/timing_classes.tcl,$(GAP)/timing_classes.log)
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(ECO)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
+		FLOW_SPEF=$(GAP)/eco_800.func.spef FLOW_OUT=$(GAP)/eco_800.gate_skew.txt \
+		$(call pnr_run,flow/gate_skew.tcl,$(GAP)/gate_skew.log)
+	@cat $(GAP)/eco_800.func.txt $(GAP)/eco_800.classes.txt
+
+# Continuous integration. The 1.25 GHz grade has the RTL and bench of release 1.1,
+# whose bench, coverage and mutant runs above serve it too.
 ci: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
 	$(MAKE) eco-sources
@@ -409,6 +476,10 @@ ci: model-tests
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_fast
+	$(MAKE) fast-ci-flow
+	$(MAKE) fast-early
+	$(MAKE) fast-check-floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -15,6 +15,8 @@ CHECK_CASES := tests/cases/checks
 # RTL and bench of the layout checked: the patched copy for the ECO
 CHECK_SOURCES ?= .
 CHECK_BENCH_BUILD ?= build/bench
+# Core period that the bench runs at, that of the layout checked
+CHECK_PERIOD_NS ?= 0.868
 
 OWN_CHECKS := check-scan check-reset-x check-layout check-vt check-fetch check-frame-cycles check-size
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
@@ -132,7 +134,7 @@ check-fetch-bad: $(CHECKS)/bad/fetch_extra_register.def
 
 # Frame throughput from the full-frame run of the testbench
 check-frame-cycles:
-	$(PYTHON) scripts/check_frame_cycles.py --sources $(CHECK_SOURCES) --bench-build $(CHECK_BENCH_BUILD)
+	PERIOD_NS=$(CHECK_PERIOD_NS) $(PYTHON) scripts/check_frame_cycles.py --sources $(CHECK_SOURCES) --bench-build $(CHECK_BENCH_BUILD)
 
 check-frame-cycles-bad:
 	$(call expect_failure,$(PYTHON) scripts/check_frame_cycles.py --log $(CHECK_CASES)/frame_cycles_slow.log \

@@ -1,0 +1,9 @@
+# Flow settings of the 1.25 GHz grade, laid over those of the 1.152 GHz design
+# (flow/settings.tcl) by the grade's own stage scripts (um, ps)
+
+# Clock tree: the two gates of each lane, side by side on one leaf net
+set lane_gate_pattern {u_engine.g_lane*.u_lane.u_front_gate.u_icg}
+set lane_front_gate u_front_gate
+set lane_acc_gate u_acc_gate
+# Hold repair leaves this much setup slack on the paths that it buffers
+set hold_setup_margin 20
