@@ -239,3 +239,135 @@ unclear; the bench runs are those of the release 1.1 bench (*Test plan*).
      - A ``SKIP`` granted between E and E+7.
      - The publication stands; the skipped frame publishes nothing.
      - ``sat_count`` frame 2
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The grade's section of the specification (*Scatter-correction engine:
+specification*, The 1.25 GHz grade), with its class table of the 1.1 layout
+at 800 ps, went to a reader who had no part in it, with the requirements and
+the grade's locked targets, to break the plan against its budgets. The reader
+ran no tool. Runs are those of the grade's run records (R19 the gap on the
+1.1 layout, R20 the grade's layouts A and C, R21 the sign-off of all three
+layouts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FG-1
+     - serious
+     - Hold repair that keeps 20 ps of setup slack has no fallback. On the
+       1.1 layout 49 ends have under 20 ps of setup and under 50 ps of FF
+       hold, and the SRAM inputs need 50 ps of hold behind a late macro
+       clock, so the guard could leave hold misses.
+     - The grade keeps 1.0's hold margin (25 ps). Its global route stage
+       counts the ends that miss hold at FF after repair and stops the run
+       if there is one. Sign-off judges hold on extracted parasitics.
+     - R20 C: 0 ends after repair; sign-off hold +15.2 ps (R20), R21
+   * - FG-2
+     - serious
+     - Joining a lane's two gates on one leaf leaves the accumulator
+       subtree one buffer level deeper, about 31 ps later at FF, so the
+       short path ``product_q[k]`` to ``acc_q[k]`` may still need hold
+       delay at the shared D pin.
+     - Measured on the grade: in lanes 3 to 6 the two gates' registers
+       differ by under 4 ps at both corners; in lanes 0, 1, 2 and 7 the
+       accumulator clock is 8 to 30 ps later at SS and 7 to 23 ps at FF,
+       with the same sign at both corners. One setup end within 30 ps
+       carries a hold cell (60 ps), against 119 on the 1.1 layout. The
+       subtrees are not balanced further; this stays a listed weakness.
+     - ``make gate-skew`` and ``timing-classes`` (R20 C); sign-off hold
+   * - FG-3
+     - serious
+     - About 195 of the 243 failing ends are logic depth behind one clock
+       gate (143 multiplier paths, the correction stage and the blend),
+       which the clock change cannot reach, and the plan gave no synthesis
+       result at 800 ps.
+     - Synthesis at 800 ps met the period by its own estimate (+1 ps,
+       33,704 cells, 8.5% SLVT). Layout A, with only that change, closed
+       every class (+8.8 ps setup at sign-off).
+     - R20 A, R20 C
+   * - FG-4
+     - minor
+     - The fetch bound quoted edge 2 (macro to its own register), which does
+       not depend on distance. The tight edge is the address into a bank
+       (+67.8 ps on the 1.1 layout), then bank register to crossbar
+       (+146.0 ps).
+     - The specification gives the fetch slack by edge at 800 ps.
+     - check-fetch (4 edges, every bank and lane); sign-off setup
+   * - FG-5
+     - minor
+     - The core reset gets 400 ps of input delay inside the 800 ps bound,
+       from the mean clock arrival, so about 85 ps stay on chip (+21.7 ps on
+       the 1.1 layout). More tree latency comes off it directly.
+     - The specification derives the 85 ps. The tree's latency is not
+       raised by the grade's changes.
+     - sign-off recovery on ``u_core_reset`` (R21)
+   * - FG-6
+     - minor
+     - The budgets are right (281, 400, 320, 400 ps, 4.0 ns) but the "35%
+       of 800 ps" wording gives 280, and the scaled budgets assume that the
+       SoC's neighbours deliver 23 to 34 ps sooner.
+     - The specification states the exact ratio (304/868 of 800 ps rounded
+       up) and the integration notes list the tighter external delays.
+     - sign-off port budgets (R21)
+   * - FG-7
+     - minor
+     - The plan's 10% SLVT is below the 10.8 to 11% of the 868 ps layouts,
+       and on the 1.1 lane path SLVT would pay most on the RVT flops and
+       adders, not on the correction stage and blend, which are mostly SLVT
+       already.
+     - Synthesis places SLVT by path: 8.5% synthesized, 10.3% placed in
+       the grade. No module gets a threshold of its own; the lanes' RVT scan
+       flops stay (the grade closes without them).
+     - check-vt; sign-off threshold share (R21)
+   * - FG-8
+     - minor
+     - IR drop at the busy workload scales to about 0.9% per rail, but the
+       vectorless case that stands in for glitch power (3.1% and 3.9% at
+       1.152 GHz) scales to about 3.4% and 4.2%.
+     - The grade's power run takes the bench at 800 ps (its design file).
+       The vectorless overrun stays a listed weakness, as for 1.0.
+     - sign-off power and IR (R21)
+   * - FG-9
+     - minor
+     - The frame limit at 868 ps (10.00 ms) already fits a 10.1 ms frame,
+       so "must fit in 9.2 ms" needed its reason.
+     - The specification states that the SoC gives the engine about 9.2 ms
+       of each frame. Cycles a frame and a pair are unchanged.
+     - check-frame-cycles at 0.8 ns; sign-off pair cycles
+   * - FG-10
+     - minor
+     - The SRAM-pin setup class sits at +3.9 ps on the 1.1 layout with 179
+       to 236 ps of hold cells on paths that keep 63 to 111 ps of FF hold.
+     - Hold repair with the setup guard; the class is not in the grade's
+       30 ps list at SS.
+     - ``make timing-classes`` (R20 C); sign-off setup and hold
+   * - FG-11
+     - note
+     - The grade's utilization target was not stated.
+     - The outline keeps its 52% starting utilization; the grade's routed
+       layout is at 55.3%.
+     - check-layout; sign-off placement
+   * - FG-12
+     - note
+     - The pin map is kept by construction but was never compared.
+     - The grade's floorplan stops on any pin off the map, and its views
+       compare their pin map with ``doc/pin_map.csv``.
+     - ``make fast-views`` (check-pin-map)
+   * - FG-13
+     - note
+     - R19 timed only the functional mode; the gate-skew table's means did
+       not match the worst path's clock arrivals; an SDC cited the plan
+       loosely.
+     - The gate-skew table gives the mean of early and late arrival at each
+       corner, without the derates of a path report, which explains most of
+       the lane path's 47 ps. Shift mode is timed on the grade at sign-off.
+       The SDC comment was shortened.
+     - R21 (both modes)

@@ -435,3 +435,122 @@ Threshold voltages
 
 LVT is the base threshold. SLVT is used only where timing needs it, on at
 most 32% of the cells.
+
+The 1.25 GHz grade
+------------------
+
+A faster sensor mode of the SoC runs 99 complex frames/s (33 depth frames/s
+at three modulation frequencies, 10.1 ms a frame). The SoC gives the engine
+about 9.2 ms of each frame for its 11.52 million cycles. At 868 ps the frame
+limit of 11,525,000 cycles takes 10.00 ms, inside the 10.1 ms frame by 1% but
+over the 9.2 ms, so this grade clocks the core at 1.25 GHz (800 ps), where the
+limit takes 9.22 ms. It is built with ``LANES`` = 8. It is a new implementation of the release 1.1 function
+(with ``SAT_COUNT``), from the same patched RTL and bench, in the same
+outline, keep-out and pins, so that the SoC can place either grade in the
+same slot. Releases 1.0 and 1.1 stay as they are.
+
+Period, frame time and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============== ==============================
+Target                           1.152 GHz      1.25 GHz grade
+================================ ============== ==============================
+Core period (SS 0.63 V 100 C)    868 ps         800 ps
+Uncertainty setup / hold         26 / 8 ps      26 / 8 ps
+Frame limit                      11,525,000     11,525,000 cycles (9.22 ms)
+West inputs and ``west_ready``   304 ps (35%)   281 ps
+North inputs and ``north_ready`` 434 ps (50%)   400 ps
+East outputs and ``east_ready``  347 ps (40%)   320 ps
+Other inputs and outputs         434 ps         400 ps
+Ring ports (``ring_clk`` 10 ns)  4.0 ns         4.0 ns
+Crossing and reset bound         868 ps         800 ps (one core period)
+Scan shift                       10 ns          10 ns
+Macro power for IR drop          6.0/1.5/1.0 mW 6.52/1.63/1.09 mW (x 1250/1152)
+================================ ============== ==============================
+
+Each external delay keeps its share of the 868 ps period, rounded up to the
+next picosecond: west 304/868 of 800 ps is 280.2 ps, so 281 ps, and east
+347/868 of 800 ps is 319.8 ps, so 320 ps. The SoC's neighbours must deliver
+within these tighter budgets (front end 23 ps, DMA 34 ps and depth unwrapping
+27 ps sooner than at 1.152 GHz), which the integration notes state. The core
+reset keeps the 400 ps of other inputs inside the 800 ps bound, measured from
+the mean clock arrival, so about 85 ps stay for the wire to the reset
+synchronizer and its recovery time. The frame limit is unchanged in cycles.
+The grade's constraints are their own files, one per mode, with the ports
+arranged by clock and interface.
+
+The gap on the 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing the routed 1.1 layout at 800 ps with the grade's constraints (run R19)
+gives -44.0 ps of setup at SS over 243 endpoints and +13.9 ps of hold at FF:
+
+===================================== ========= ======= ==========================================
+Class (setup at SS)                   Worst ps  Failing Cause read on the worst path
+===================================== ========= ======= ==========================================
+Lane multiplier and accumulator       -44.0     191     full-adder chain; three hold cells (96 ps)
+                                                        at the accumulator's D pin; launch and
+                                                        capture clocks part at the root
+Correction stage                      -40.4     32      logic depth of the step and estimate adds,
+                                                        made for 868 ps
+Blend                                 -31.3     20      weight arithmetic made for 868 ps
+SRAM pins                             +3.9      0       write data into the estimate macros
+Ports                                 +20.8     0       north_valid into the frame control
+Crossbar (bank register to crossbar)  +146.0    0       8:1 select and the wire from the bank
+Fetch, macro to bank read register    +423.8    0       the farthest bank, bank 6
+Resets                                +21.7     0       rst_n into its synchronizer (800 ps bound)
+Crossings                             +278.2    0       ring_rst_n into the link's synchronizer
+===================================== ========= ======= ==========================================
+
+Of the 474 setup endpoints within 30 ps of failing, 119 carry hold cells,
+8.99 ns of them in all. The lane's worst path (lane 3, ``product_q[2]`` to
+``acc_q[11]``) shows why. Its two clock gates hang on leaf buffers in the two
+halves of the tree, so the clock paths part at the root buffer: the on-chip
+variation of the whole 280 ps tree counts against the pair (5.9 ps of
+reconvergence credit, where a shared leaf gives 27), and because one branch
+runs through more buffers and the other through longer wires, its skew turns
+over between the corners. The capture clock is 47 ps early at SS and 37 ps
+late at FF. At FF the short path ``product_q[k]`` to ``acc_q[k]`` then needed
+hold cells, and those sit at the D pin, on the long path too.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Each change goes at a cause read in the class table:
+
+- Synthesis runs at 800 ps with the settings of the 1.152 GHz design. The
+  lanes, the correction stage and the blend are built for the period they
+  run at; the synthesizer puts SLVT on the paths that need it, 8.5% of the
+  synthesized cells and about 10% of the placed ones against the limit of
+  32%. No module gets a threshold of its own.
+- The two clock gates of each lane stand side by side at the middle of the
+  registers they clock, and hang on one leaf net of the tree, so that the
+  lane's product and accumulator clocks part only behind the gates. Even side
+  by side, the tree builder put the gates of 4 of the 8 lanes on two leaf
+  nets, and the grade's clock tree step joins them. Behind the gates the two
+  subtrees still differ by one buffer level in some lanes, so the
+  accumulator clock can stay up to about 30 ps later than the front clock,
+  with the same sign at both corners.
+- Hold repair, after the tree and on global routes, keeps 20 ps of setup
+  slack on the paths it buffers, so its cells go on no path that is short of
+  setup. The SRAM inputs still need their 50 ps of hold at every corner, and
+  the strips beside the macro pins keep room for those cells.
+- Placement, the macros and the kernel banks stay where the 1.152 GHz
+  floorplan puts them. The fetch edges keep 68 ps or more at 800 ps, so no
+  macro move pays, and the outline keeps its 52% starting utilization.
+- The pins are put where the committed pin map has them, so the grade keeps
+  the pin map of 1.0 and 1.1 by construction.
+
+Hold after the speed repair is judged at FF on the extracted layout, as for
+1.0, with the hold margin of 1.0 (25 ps on routed estimates). The fetch bound
+stays four edges from every bank, because the RTL is the 1.1 RTL. At 800 ps
+its tightest edge on the 1.1 layout is edge 1, the address into a bank macro
+(+67.8 ps from the register file's request, +120.3 ps from the sequencer),
+then edge 3 from the bank register to the crossbar (+146.0 ps, bank 7).
+Edge 2, the macro's read into its own register, keeps over 400 ps at every
+bank, because it does not depend on the bank's distance.
+
+Power and IR drop scale with the clock: the sign-off configuration of the
+grade takes the macro estimates times 1250/1152 and the bench's busy
+workload at 800 ps. The 1.1 layout dropped 0.81% (VDD) and 0.85% (VSS) of
+the 3% allowed.

@@ -29,10 +29,15 @@ R16   ECO on 1.0, 5 runs   45,057         +24.0 (f)  0          +13.9 (f) n/a   
 R17   1.0 and ECO sign-off 44,497; 45,057 +30.7;     0          +5.8;     0        0; 0  31,792;      r17_make_signoff_1_1.rst
       (PASS, both)                        +31.5                 +6.0                     31,854
 R18   release 1.1 (PASS)   45,057         +31.5      0          +6.0      0        0     31,854       r18_release_1_1.rst
+R19   1.1 layout at 800 ps 45,057         -44.0 (f)  -3,627     +13.9 (f) n/a      n/a   n/a          r19_gap_800.rst
+R20   grade A and C        47,130 (C)     +8.8;      0          +10.9;    0        0     n/a          r20_grade_layouts.rst
+                                          +20.8                 +15.2
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
-database of R14; R17 signed off both releases in one ``make signoff``.
+database of R14; R17 signed off both releases in one ``make signoff``. From
+R19 on, runs are of the 1.25 GHz grade (release 1.2) at an 800 ps period;
+R20's setup and hold are sign-off's timing alone, for layouts A and C.
 Cells count every instance but the macros, fill, taps and decaps, and area
 counts the cells and the 25,434 um2 of macros. Overflow is the global
 router's. DRC is the router's own markers for flow runs, and the markers
