@@ -203,3 +203,37 @@ LEF abstract, a typical-only Liberty view and no layout, so:
 
 Every such figure is an estimate until the real memories' views replace
 these.
+
+The 1.25 GHz grade (release 1.2)
+--------------------------------
+
+Release 1.2 is the same function as release 1.1 (with ``SAT_COUNT``), built
+anew for a core clock of 800 ps. It has the outline, keep-out, pins, supply
+straps and bump plan of 1.0 and 1.1: its floorplan puts every pin where
+``doc/pin_map.csv`` has it, and the pin map of its views equals that file, so
+the SoC can take either grade in the same slot. ``make fast-views`` writes
+its views into ``build/fast/views/``, with the Liberty models timed at 800 ps.
+
+What differs for the top:
+
+======================================= ================== ==================
+Item                                    1.1 (1.152 GHz)    1.2 (1.25 GHz)
+======================================= ================== ==================
+``clk`` period                          868 ps             800 ps
+West inputs and ``west_ready``          304 ps             281 ps
+North inputs and ``north_ready``        434 ps             400 ps
+East outputs and ``east_ready``         347 ps             320 ps
+Other inputs and outputs                434 ps             400 ps
+``clk`` insertion delay, SS / FF        287 / 175 ps       266 / 162 ps
+``ring_clk`` insertion delay, SS / FF   107 / 64 ps        108 / 64 ps
+Power on the busy workload (TT)         139.0 mW           151.1 mW
+Static IR drop, VDD / VSS               0.81% / 0.85%      0.89% / 0.91%
+Least FF hold slack                     +6.0 ps, scan in   +15.2 ps, into est_mem0
+======================================= ================== ==================
+
+The external delays are the budgets that the block leaves to its
+neighbours: at 800 ps the front end, the DMA and depth unwrapping must deliver
+23, 34 and 27 ps sooner than at 1.152 GHz. The insertion delay of the grade is
+21 ps shorter, so a top that holds both grades in one slot must balance its
+tree to the grade it places. Figures of the grade are from R21. Its scan
+chains 0 to 6 hold 1,047 to 1,049 flops and chain 7 holds 113.

@@ -2,14 +2,17 @@ Releases
 ========
 
 The scatter-correction engine ``sce`` goes to chip integration as one flat
-ASAP7 block of 272.70 x 218.16 um at 1.152 GHz, with ``LANES`` = 8 and 17
-SRAM macros. Each release is named by the commit of its design and flow; the
+ASAP7 block of 272.70 x 218.16 um, with ``LANES`` = 8 and 17 SRAM macros, in
+two speed grades: 1.152 GHz (releases 1.0 and 1.1) and 1.25 GHz (release
+1.2), in the same outline and pins. Each release is named by the commit of its design and flow; the
 repository carries no tags. Later commits on ``main`` add only run records
 and documents unless a release below says otherwise.
 
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
+1.2          ``d8841a0``  the 1.25 GHz grade: the 1.1 function built anew at
+                          800 ps, same outline, keep-out and pins
 1.1          ``d4bab30``  1.0 with ``SAT_COUNT`` (0x000C), made by an ECO on
                           the routed 1.0 database
 1.0          ``43ecd45``  the block as first released
@@ -24,6 +27,57 @@ stage rules. ``make eco-own-checks`` on the R17 layout then gave the same
 results, without those warnings. The probe of hand-made mutants of the count
 (``tests/count_mutants.sh``) also came after ``d4bab30``; it reads the same
 patched sources and changes no build.
+
+Release 1.2
+-----------
+
+Release 1.2 is a faster grade of release 1.1: the same RTL and bench (the
+1.1 patches), synthesized and laid out anew for a core period of 800 ps
+(1.25 GHz), in the outline, keep-out, pins and supply plan of 1.0
+(*Scatter-correction engine: specification*, The 1.25 GHz grade). Its
+targets are the locked ``signoff/sce_fast.limits.toml``: the port budgets
+scaled to the period, macro power scaled by 1250/1152, and every other
+target of the specification unchanged. Releases 1.0 and 1.1 are unchanged:
+their sources, constraints and stage scripts are the same files, and the
+Makefile names their scripts through variables with the old values.
+
+On the 1.1 layout the grade's constraints gave -44.0 ps over 243 endpoints
+(R19). Synthesis at 800 ps closed most of it (layout A, R20); the rest of the
+grade's flow puts each lane's two clock gates on one leaf net, which gives
+the lane's product and accumulator registers a shared clock path, and keeps
+hold repair off paths that are short of setup (layout C, R20). The
+floorplan, the macros and the kernel banks stay where 1.0 has them.
+
+================ ================================================================
+Run              Result
+================ ================================================================
+R21              ``make signoff`` from a fresh clone of ``d8841a0`` and an empty
+                 build folder: 1.0 and 1.1 rebuilt bit for bit and SIGNOFF PASS;
+                 the grade built from synthesis to GDS and SIGNOFF PASS; every own
+                 check passed on all three layouts; figures recorded with
+                 ``--record``
+R22              ``signoff run signoff/sce_fast.toml --release`` on the R21 build:
+                 the release bars passed with nothing open
+R19, R20         the gap on the 1.1 layout, and the grade's layouts A and C
+================ ================================================================
+
+============================== ================ ================
+Figure (sign-off)              1.1 (R17, R21)   1.2 (R21)
+============================== ================ ================
+Core period                    868 ps           800 ps
+Setup slack at SS              +31.5 ps         +20.8 ps
+Hold slack at FF               +6.0 ps          +15.2 ps
+Synthesized cells              33,188           33,687
+Placed cells                   45,057           47,130
+SLVT share                     11.0%            10.3%
+Power on the busy workload     139.0 mW         151.1 mW
+Static IR drop, worst rail     0.85%            0.91%
+============================== ================ ================
+
+``make fast-views`` writes the grade's views into ``build/fast/views/``, with
+Liberty models at 800 ps, and checks their pin map against
+``doc/pin_map.csv``. *Scatter-correction engine: integration notes* (The
+1.25 GHz grade) lists what differs for the top.
 
 Release 1.1
 -----------
@@ -93,11 +147,20 @@ Known limits
   estimates, and DRC and LVS stop at their boundary.
 * The DRC deck judges sampled windows, so part of the die may never have
   been judged; the draws of 1.0 and 1.1 did not measure their overlap.
-* Power leaves out glitches. The busy workload drops 0.85%; a vectorless
-  estimate with about four times its logic power reached 3.9% beside the
-  keep-out.
-* FF hold closes with about +6 ps on a scan input port, so the top must time
-  hold across the boundary flat.
+* Power leaves out glitches. The busy workload drops 0.85% (0.91% in the
+  1.25 GHz grade); a vectorless estimate with about four times its logic
+  power reached 3.9% beside the keep-out at 1.152 GHz, and would reach about
+  4.2% at 1.25 GHz by scaling (not run).
+* FF hold closes with about +6 ps on a scan input port in 1.0 and 1.1, so
+  the top must time hold across the boundary flat. The grade's least FF
+  hold is +15.2 ps, into an estimate SRAM.
+* In the grade, the accumulator clocks of lanes 0, 1, 2 and 7 arrive 8 to
+  30 ps after their front clocks, because the subtree behind the
+  accumulator gate is one buffer level deeper (R20); the subtrees were not
+  balanced further.
+* The grade's clock tree and global route steps (``flow/fast``) repeat most
+  of the 1.0 stage scripts, which had to stay unchanged, so a fix to one
+  must be made in both.
 * ``LANES`` = 4 is simulated in two short runs only, and not with the count.
 * The north order must not fall 65,536 frames behind the west order.
 * Three mutants survive in both releases; the test plan argues each is

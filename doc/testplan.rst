@@ -326,6 +326,21 @@ Known gaps of these checks:
   ``CTRL`` write, as in release 1.0. The same cycle and two cycles before are
   run.
 
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+The grade has the RTL and the bench of release 1.1, the same patched files
+under ``build/eco/src`` and the same ten runs. Its design file
+(``fast/design.json``) differs only in the core period, 0.8 ns, which the
+bench takes as ``+period_ns``. Nothing of the bench looks at the period
+except the placing of reads at ``clk`` edges, which ``sat_count`` measures
+anew in each run. In the grade's sign-off (R21) the ten runs passed against
+the model, coverage was 99.6% of lines and 99.0% of branches, the mutation
+draw caught 28 of 30 and 19 of 20 control mutants (the three survivors of
+1.0), and the gate-level runs of the routed netlist passed. The full-frame
+run at 0.8 ns took 11,520,950 cycles (``make fast-own-checks``). The bench
+and its case files are locked, so no run was added for the grade.
+
 Four-lane build
 ---------------
 

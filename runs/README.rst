@@ -32,6 +32,9 @@ R18   release 1.1 (PASS)   45,057         +31.5      0          +6.0      0     
 R19   1.1 layout at 800 ps 45,057         -44.0 (f)  -3,627     +13.9 (f) n/a      n/a   n/a          r19_gap_800.rst
 R20   grade A and C        47,130 (C)     +8.8;      0          +10.9;    0        0     n/a          r20_grade_layouts.rst
                                           +20.8                 +15.2
+R21   1.0, 1.1, 1.2        44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r21_make_signoff_1_2.rst
+      sign-off (PASS, all) 45,057;        +31.5;                +6.0;              0;    31,854;
+                           47,130         +20.8                 +15.2              0     32,019
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 R16 to R18 are release 1.1, the saturation count made as an ECO on the routed

@@ -32,3 +32,19 @@ sce_eco,setup_slack_ns,0.031474
 sce_eco,synth_cells,33188
 sce_eco,timed_endpoints,35160
 sce_eco,wire_length_um,549919
+sce_fast,bench_busy_from_ns,251528
+sce_fast,bench_busy_to_ns,283448
+sce_fast,bench_pair_cycles,4800
+sce_fast,cell_area_um2,6585.26
+sce_fast,core_area_um2,58320
+sce_fast,die_area_um2,59492.2
+sce_fast,excepted_endpoints,400
+sce_fast,exceptions,10
+sce_fast,hold_slack_ns,0.01523
+sce_fast,max_delays_ns,0.8
+sce_fast,period_ns,0.8
+sce_fast,power_mw,151.059
+sce_fast,setup_slack_ns,0.020844
+sce_fast,synth_cells,33687
+sce_fast,timed_endpoints,35160
+sce_fast,wire_length_um,554552

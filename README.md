@@ -6,64 +6,69 @@ indirect time-of-flight sensor. It bins each first-pass frame 8 x 8 into an
 (4 x 4 field zones by 128 rings, eight MAC lanes fed by a coefficient
 crossbar from eight kernel banks), and subtracts the bilinearly upsampled
 estimate from the same frame when the SoC's DMA returns it. It is one flat
-ASAP7 block of 272.70 x 218.16 um at 1.152 GHz with 17 SRAM macros,
-floorplanned around its coefficient crossbar above the pixel die's TSV
-field.
+ASAP7 block of 272.70 x 218.16 um with 17 SRAM macros, floorplanned around
+its coefficient crossbar above the pixel die's TSV field, in two speed
+grades of the same outline and pins: 1.152 GHz and 1.25 GHz.
 
-![Routed layout of release 1.1](doc/layout_eco.png)
+![Routed layout of release 1.2, the 1.25 GHz grade](doc/layout_fast.png)
 
-**Status: release 1.1, SIGNOFF PASS.** Release 1.1 (commit `d4bab30`) is
-release 1.0 (commit `43ecd45`) with one more read-only register, `SAT_COUNT`
-at 0x000C, the count of samples that the correction of the last north frame
-clipped. It was made as a functional ECO on the routed 1.0 database: 842
-cells added, 282 swept, no 1.0 cell moved, ports, pins, outline and clock tree
-kept (R16). `make signoff` at `d4bab30` rebuilt release 1.0 from an empty
-build folder bit for bit, applied the ECO, and passed every applicable
-sign-off check and every own check on both layouts (R17); the release bars
-passed on the ECO layout (R18). The pending list is empty. The release note
-is `doc/release.rst`, and the project's tools are listed in
-`tools/README.rst`.
+**Status: release 1.2, SIGNOFF PASS.** Release 1.2 (commit `d8841a0`) is
+the 1.25 GHz grade: the function of release 1.1 built anew for an 800 ps core
+clock, in the outline, keep-out and pins of 1.0 and 1.1. Release 1.1 (commit
+`d4bab30`) is release 1.0 (commit `43ecd45`) with one more read-only
+register, `SAT_COUNT` at 0x000C, made as a functional ECO on the routed 1.0
+database (R16). `make signoff` at `d8841a0` rebuilt 1.0 and the 1.1 ECO from
+an empty build folder bit for bit, built the grade from synthesis to GDS,
+and passed every applicable sign-off check and every own check on all three
+layouts (R21); the release bars passed on the grade (R22). The pending list
+is empty. The release note is `doc/release.rst`, and the project's tools are
+listed in `tools/README.rst`.
 
 ## Targets
 
 Release 1.1's figures come from R17 unless the row names another run of the
 runs table under `runs/`; release 1.0's are given where they differ, from
-R14 (R17 repeated them). The SRAMs have typical-only timing views (derated
+R14 (R17 and R21 repeated both). Release 1.2's come from R21, at commit
+`d8841a0`; where its target differs from the specification's, the target
+is given with the figure. The SRAMs have typical-only timing views (derated
 10%) and no power model beyond the specified estimates, so timing, power and
 IR figures that involve them are estimates.
 
-| Target | Specification | Release 1.1 (`d4bab30`) | Release 1.0 (`43ecd45`) where it differs | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +31.5 ps (TT +157.1, FF +208.3) | +30.7 ps (TT +156.0) | R17, R14 |
-| Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +18.4, FF +5.8 | R17, R14 |
-| Ring clock and scan shift | 10 ns | shift setup +616.3 ps at SS, hold +6.0 ps at FF | +627.2, +5.8 | R17, R14 |
-| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 26.9 ps | 21.6 ps | R17, R14 |
-| Throughput, cycles between pair results | 4,800 | 4,800 | | bench `workload`, R17 |
-| Cycles per complex frame | at most 11,525,000 | 11,521,002 | | full-frame run, R17 |
-| Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes | | own check `fetch`, R17 |
-| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 55.0% routed | 54.9% | R17 |
-| TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire | | own check `layout`, R17 |
-| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | | R17 |
-| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW) | same drop at 138.8 mW | R17, R14 |
-| SLVT share | at most 32% of cells | 11.0% | 10.8% | own check `vt`, R17 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in six draws, LVS clean | R17, R12 |
-| Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 33,188 in the patched netlist, 45,057 placed | 32,664 synthesized, 44,497 placed | R01, R17 |
-| `SAT_COUNT` (release 1.1) | per interface, Registers | ten bench runs pass against the model, twelve hand-made mutants caught | absent (0x000C answers BAD_ADDRESS) | R17, test plan |
-| ECO (release 1.1) | no 1.0 cell moved, ports, pins, outline and clock tree kept | 0 moved, 842 added (743 by the synthesis difference), 282 swept, 2,030 nets rerouted | | R16, R17 |
-| `LANES` = 4 | 45 frames/s, every other frame discarded | walk and frame-discard rule pass in RTL simulation (1.0 RTL) | | R13 |
+| Target | Specification | Release 1.1 (`d4bab30`) | Release 1.0 (`43ecd45`) where it differs | Release 1.2, 1.25 GHz (`d8841a0`) | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps (800 ps in 1.2) | slack +31.5 ps (TT +157.1, FF +208.3) | +30.7 ps (TT +156.0) | 800 ps: slack +20.8 ps (TT +131.2, FF +183.3) | R17, R14, R21 |
+| Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +18.4, FF +5.8 | SS +35.9 ps, FF +15.2 ps | R17, R14, R21 |
+| Ring clock and scan shift | 10 ns | shift setup +616.3 ps at SS, hold +6.0 ps at FF | +627.2, +5.8 | shift setup +542.5 ps at SS, hold +15.2 ps at FF | R17, R14, R21 |
+| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 26.9 ps | 21.6 ps | 281 / 400 / 320 ps / 4.0 ns: met, port skew 13.1 ps | R17, R14, R21 |
+| Throughput, cycles between pair results | 4,800 | 4,800 | | 4,800 | bench `workload`, R17, R21 |
+| Cycles per complex frame | at most 11,525,000 | 11,521,002 | | 11,520,950 (9.22 ms at 800 ps) | full-frame run, R17, R21 |
+| Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes | | 4 edges for all 8 banks and 8 lanes | own check `fetch`, R17, R21 |
+| Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 55.0% routed | 54.9% | same outline, 55.3% routed | R17, R21 |
+| TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire | | the same keep-out, no cells, no M1-M5 wire | own check `layout`, R17, R21 |
+| Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations | | as specified, 0 router violations | R17, R21 |
+| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW) | same drop at 138.8 mW | VDD 0.89%, VSS 0.91% at 151.1 mW (macros at 1250/1152) | R17, R14, R21 |
+| SLVT share | at most 32% of cells | 11.0% | 10.8% | 10.3% | own check `vt`, R17, R21 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in six draws, LVS clean | 0 judged markers in the sampled windows, LVS clean | R17, R12, R21 |
+| Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 33,188 in the patched netlist, 45,057 placed | 32,664 synthesized, 44,497 placed | 33,687 synthesized, 47,130 placed | R01, R17, R21 |
+| `SAT_COUNT` (release 1.1) | per interface, Registers | ten bench runs pass against the model, twelve hand-made mutants caught | absent (0x000C answers BAD_ADDRESS) | as 1.1: ten bench runs pass at 0.8 ns | R17, R21, test plan |
+| ECO (release 1.1) | no 1.0 cell moved, ports, pins, outline and clock tree kept | 0 moved, 842 added (743 by the synthesis difference), 282 swept, 2,030 nets rerouted | | n/a, built anew; pins as `doc/pin_map.csv` | R16, R17, R21 |
+| `LANES` = 4 | 45 frames/s, every other frame discarded | walk and frame-discard rule pass in RTL simulation (1.0 RTL) | | not built | R13 |
 
 ## What is closed and what is open
 
-Closed, for both releases: function against the reference model (1.0: nine
-bench runs; 1.1: ten, with the saturation count; coverage 99.6% of lines and
-99.0% of branches, 28 of 30 and 19 of 20 mutants caught, gate-level runs on
-both netlists), timing in both modes at every corner, power and IR drop on a
-busy engine, layout rules in the sampled windows, LVS, scan (eight chains
-flushed), equivalence of both netlists with the RTL, and layouts that repeat
-bit for bit from an empty build folder (R11, R17). For release 1.1 also: the
-review of the change (SC-1 to SC-14, all but SC-9 covered by a run), twelve
-hand-made mutants of the count caught, and the ECO's `[frozen]` table met
-against the routed 1.0 database.
+Closed, for all three releases: function against the reference model (1.0:
+nine bench runs; 1.1 and 1.2: ten, with the saturation count; coverage 99.6%
+of lines and 99.0% of branches, 28 of 30 and 19 of 20 mutants caught,
+gate-level runs on every netlist), timing in both modes at every corner,
+power and IR drop on a busy engine, layout rules in the sampled windows, LVS,
+scan (eight chains flushed), equivalence of every netlist with the RTL, and
+layouts that repeat bit for bit from an empty build folder (R11, R17, R21).
+For release 1.1 also: the review of the change (SC-1 to SC-14, all but SC-9
+covered by a run), twelve hand-made mutants of the count caught, and the
+ECO's `[frozen]` table met against the routed 1.0 database. For release 1.2
+also: the class table of the gap on the 1.1 layout (R19), the review of the
+grade's plan (FG-1 to FG-13 in the design review, each with its run), and
+the pin map of its views equal to that of 1.0 and 1.1.
 
 Open, and listed so that nobody mistakes them for checks that passed:
 
@@ -98,7 +103,19 @@ Open, and listed so that nobody mistakes them for checks that passed:
 - Three mutants survive (2, 25, 107). The test plan argues that each is
   equivalent under legal use; 25 shows only past the 65,536-frame limit.
 - The sign-off RTL check rests 581 of 24,895 compare points (582 of 25,045
-  in 1.1) on random cycles rather than a proof.
+  in 1.1, 581 of 25,045 in 1.2) on random cycles rather than a proof.
+- In the 1.25 GHz grade the accumulator clocks of lanes 0, 1, 2 and 7 come 8
+  to 30 ps after their front clocks, because the subtree behind the
+  accumulator gate is one buffer level deeper (R20). It costs hold cells on
+  the short product-to-accumulator paths; the subtrees were not balanced.
+- The grade's port budgets ask the SoC's neighbours to deliver 23 to 34 ps
+  sooner than at 1.152 GHz (integration notes); nothing outside the block
+  has been checked against them.
+- The grade's clock tree and global route scripts (`flow/fast`) repeat most
+  of the 1.0 scripts, which stay unchanged for 1.0 and 1.1, so a fix to one
+  must be made in both.
+- The vectorless IR estimate (the stand-in for glitch power) was not run for
+  the grade; scaled from 1.152 GHz it would reach about 4.2% on VSS.
 
 ## Running it
 
@@ -112,11 +129,13 @@ equivalence tools, their versions and the step each one runs are listed in
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from a fresh checkout |
-| `make ci` | the reference model's unit tests; sign-off `lock,design,bench,mutants,coverage` for 1.0 and for 1.1 (`signoff/sce_eco.toml`, on the patched copy); the four-lane bench; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check |
+| `make ci` | the reference model's unit tests; sign-off `lock,design,bench,mutants,coverage` for 1.0 and for 1.1 (`signoff/sce_eco.toml`, on the patched copy); the four-lane bench; the flow through global placement with its checks; equivalence of that netlist with the RTL; `signoff --early` on the placed DEF; the floorplan check; for the 1.25 GHz grade, sign-off `lock,design`, its flow through placement with the checks, `signoff --early` and the floorplan check (its bench is that of 1.1) |
 | `make gds` | every stage of release 1.0 to the routed, merged GDS |
 | `make eco-gds` | release 1.1: the patched copy of the sources, its synthesis and difference, the ECO on the routed 1.0 database, its GDS (`eco-reports`, `eco-own-checks` for its timing and own checks) |
-| `make views` | the hand-off views of release 1.1 from the ECO database: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0) |
-| `make signoff` | a clean rebuild of 1.0 to GDS, the ECO, and the whole sign-off run and the project's own checks on both layouts |
+| `make fast-gds` | release 1.2, the 1.25 GHz grade: synthesis of the patched copy at 800 ps and every stage to GDS in `build/fast` (any stage or check as `make fast-NAME`: `fast-reports`, `fast-own-checks`, `fast-timing-classes`, `fast-gate-skew`) |
+| `make views` | the hand-off views of release 1.1 from the ECO database: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0; `make fast-views` for 1.2, with Liberty at 800 ps) |
+| `make gap` | the 1.1 layout timed with the grade's constraints, by class (R19) |
+| `make signoff` | a clean rebuild of 1.0 to GDS, the ECO and the 1.25 GHz grade, and the whole sign-off run and the project's own checks on all three layouts, with the DEF hash of each |
 | `make own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size |
 | `tests/count_mutants.sh` | twelve hand-made mutants of the saturation count through the six runs that read it |
 | `make bench-lanes4` | the testbench at `LANES` = 4 |
@@ -136,8 +155,9 @@ before the first run. The layout repeats exactly at the pinned thread count
 | `model/` | bit-exact reference model |
 | `tb/`, `tests/` | testbench, case generator and cases, model unit tests |
 | `eco/` | release 1.1: the RTL and bench patches, the design file of the patched copy, the ECO synthesis constraints |
-| `constraints/` | SDC by mode: `func`, `shift` |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and its netlist difference, views and checks |
-| `signoff/` | sign-off configurations of 1.0 (`sce.toml`) and 1.1 (`sce_eco.toml`), locked targets and pending items |
+| `fast/` | release 1.2: the design file of the 1.25 GHz grade (the 1.1 copy at 0.8 ns) |
+| `constraints/` | SDC by mode: `func`, `shift`; the grade's in `constraints/fast`, ports by clock and interface |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, the ECO stage and its netlist difference, views and checks; the grade's own stages and settings in `flow/fast` and `flow/settings_fast.tcl`; timing by class and clock arrival by gate |
+| `signoff/` | sign-off configurations of 1.0 (`sce.toml`), 1.1 (`sce_eco.toml`) and 1.2 (`sce_fast.toml`), locked targets of both grades and pending items |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names a tool |
