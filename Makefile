@@ -203,7 +203,13 @@ check-sources: $(BUILD)/power_sources.toml
 VIEW_BUILD ?= $(ECO)
 VIEW_DB = $(VIEW_BUILD)/6_final.odb
 VIEWS = $(VIEW_BUILD)/views
-views: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
+# make views also writes the views of the 1.25 GHz grade into build/fast/views.
+.PHONY: view-files
+views: view-files
+ifeq ($(VIEW_BUILD),$(ECO))
+	$(MAKE) fast-views
+endif
+view-files: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
 $(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_map.py --def $(VIEW_BUILD)/6_final.def --out $@ --summary $(VIEWS)/sce_pins.txt

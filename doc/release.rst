@@ -74,9 +74,11 @@ Power on the busy workload     139.0 mW         151.1 mW
 Static IR drop, worst rail     0.85%            0.91%
 ============================== ================ ================
 
-``make fast-views`` writes the grade's views into ``build/fast/views/``, with
-Liberty models at 800 ps, and checks their pin map against
-``doc/pin_map.csv``. *Scatter-correction engine: integration notes* (The
+``make views`` writes the grade's views into ``build/fast/views/`` beside
+those of 1.1, with Liberty models at 800 ps, and checks their pin map against
+``doc/pin_map.csv`` (``make fast-views`` writes the grade's alone). That
+``make views`` also builds the grade's views came after ``d8841a0``; it
+changes no build. *Scatter-correction engine: integration notes* (The
 1.25 GHz grade) lists what differs for the top.
 
 Release 1.1

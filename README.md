@@ -133,7 +133,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make gds` | every stage of release 1.0 to the routed, merged GDS |
 | `make eco-gds` | release 1.1: the patched copy of the sources, its synthesis and difference, the ECO on the routed 1.0 database, its GDS (`eco-reports`, `eco-own-checks` for its timing and own checks) |
 | `make fast-gds` | release 1.2, the 1.25 GHz grade: synthesis of the patched copy at 800 ps and every stage to GDS in `build/fast` (any stage or check as `make fast-NAME`: `fast-reports`, `fast-own-checks`, `fast-timing-classes`, `fast-gate-skew`) |
-| `make views` | the hand-off views of release 1.1 from the ECO database: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0; `make fast-views` for 1.2, with Liberty at 800 ps) |
+| `make views` | the hand-off views of release 1.1 from the ECO database and of release 1.2 from the grade's (Liberty at 800 ps): GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, each checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0 alone; `make fast-views` for 1.2 alone) |
 | `make gap` | the 1.1 layout timed with the grade's constraints, by class (R19) |
 | `make signoff` | a clean rebuild of 1.0 to GDS, the ECO and the 1.25 GHz grade, and the whole sign-off run and the project's own checks on all three layouts, with the DEF hash of each |
 | `make own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size |
