@@ -17,6 +17,27 @@ C       B, hold repair keeps 20 ps of setup slack   +1.1       +14.8      +15.5 
 
 Sign-off figures are setup at SS and hold at FF, in ps.
 
+The class table before and after, worst setup slack at SS on the flow's
+extraction (``make gap`` for the 1.1 layout, ``make fast-timing-classes`` with
+``NEAR_PS=1000`` for A and C), in ps:
+
+===================================== ============ ======== ============
+Class                                 1.1 (R19)    A        C
+===================================== ============ ======== ============
+Lane multiplier and accumulator       -44.0 (191)  +13.5    +16.2
+Correction stage                      -40.4 (32)   +8.6     +14.8
+Blend                                 -31.3 (20)   +24.2    +30.4
+SRAM pins                             +3.9         +26.8    +30.6
+Ports                                 +20.8        +22.8    +28.4
+Resets                                +21.7        +43.6    +74.9
+Crossbar                              +146.0       +180.8   +183.8
+Crossings                             +278.2       +275.2   +224.7
+Fetch, macro to bank register         +423.8       +430.7   +416.8
+Hold at FF, worst class               +13.9 (port) +9.6     +15.5 (SRAM)
+===================================== ============ ======== ============
+
+Failing endpoints are in brackets; A and C have none.
+
 A: synthesis at 800 ps
 ----------------------
 
