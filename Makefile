@@ -457,6 +457,14 @@ gate-skew: $(BUILD)/6_final.func.txt flow/gate_skew.tcl
 		FLOW_OUT=$(BUILD)/6_final.gate_skew.txt $(call pnr_run,flow/gate_skew.tcl,$(LOGS)/gate_skew.log)
 	@grep "gate \|g_lane" $(BUILD)/6_final.gate_skew.txt
 
+# Vectorless IR-drop estimate, beside sign-off's drop on the busy workload:
+# make ir-vectorless (1.0), make fast-ir-vectorless (the 1.25 GHz grade)
+.PHONY: ir-vectorless
+ir-vectorless: $(FINAL_DB) $(BUILD)/power_sources.toml flow/ir_vectorless.tcl
+	env FLOW_DB=$(FINAL_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SOURCES=$(BUILD)/power_sources.toml \
+		FLOW_OUT=$(BUILD)/ir_vectorless $(call pnr_run,flow/ir_vectorless.tcl,$(LOGS)/ir_vectorless.log)
+	@cat $(BUILD)/ir_vectorless/summary.txt
+
 # The 1.1 layout timed with the grade's constraints: the gap that the grade closes
 GAP := build/fast_gap
 gap: $(ECO)/6_final.odb flow/final_report.tcl flow/timing_classes.tcl flow/gate_skew.tcl

@@ -333,8 +333,10 @@ layouts).
        vectorless case that stands in for glitch power (3.1% and 3.9% at
        1.152 GHz) scales to about 3.4% and 4.2%.
      - The grade's power run takes the bench at 800 ps (its design file).
-       The vectorless overrun stays a listed weakness, as for 1.0.
-     - sign-off power and IR (R21)
+       The vectorless case was then run on the routed layouts with a
+       committed script: 2.00% in 1.0 and 2.32% in the grade on VSS, under
+       the limit (R23); R05's higher figures came from a script not kept.
+     - sign-off power and IR (R21); vectorless estimate (R23)
    * - FG-9
      - minor
      - The frame limit at 868 ps (10.00 ms) already fits a 10.1 ms frame,

@@ -150,9 +150,9 @@ Known limits
 * The DRC deck judges sampled windows, so part of the die may never have
   been judged; the draws of 1.0 and 1.1 did not measure their overlap.
 * Power leaves out glitches. The busy workload drops 0.85% (0.91% in the
-  1.25 GHz grade); a vectorless estimate with about four times its logic
-  power reached 3.9% beside the keep-out at 1.152 GHz, and would reach about
-  4.2% at 1.25 GHz by scaling (not run).
+  1.25 GHz grade); a vectorless estimate on the routed layouts, with about
+  eight times its logic power, drops 2.00% in 1.0 and 1.1 and 2.32% in the
+  grade (R23), under the 3% limit; its activity of 0.1 is a convention.
 * FF hold closes with about +6 ps on a scan input port in 1.0 and 1.1, so
   the top must time hold across the boundary flat. The grade's least FF
   hold is +15.2 ps, into an estimate SRAM.

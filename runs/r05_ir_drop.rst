@@ -38,3 +38,8 @@ The sign-off workload keeps the MAC lanes nearly idle (1.0 mW of
 combinational power), so the vectorless figure is the margin for real
 kernels. Its drop stays above 3% next to the keep-out, where no bump may
 sit; that is listed as a weakness, not a sign-off miss.
+
+Later, R23 ran a vectorless estimate on the routed layouts with a committed
+script (``flow/ir_vectorless.tcl``): 1.62% and 2.00% for 1.0. The script of
+the estimates above was not kept, so they cannot be rebuilt; R23's figures
+replace them.

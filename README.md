@@ -80,9 +80,13 @@ Open, and listed so that nobody mistakes them for checks that passed:
   not measured, so part of the die may never have been judged, and no
   whole-die deck run was made.
 - Power comes from a simulation without cell delays, so glitch power is left
-  out. R05's vectorless estimate, with about four times the logic power of the
-  busy workload, gave 3.1% (VDD) and 3.9% (VSS) of drop beside the keep-out,
-  over the limit, so the real margin on IR drop is not known.
+  out. A vectorless estimate on the routed layouts (R23: every input toggling
+  0.1 times a cycle, about eight times the busy workload's logic power) gives
+  1.62% (VDD) and 2.00% (VSS) in 1.0 and 1.1, and 2.16% and 2.32% in the
+  1.25 GHz grade, under the 3% limit. Its activity is a convention, and the
+  resistance of M8 and M9, which the kit leaves out, moves it most. R05's
+  placement-stage estimate of 3.1% and 3.9% came from a script that was not
+  kept; R23 replaces it.
 - FF hold closes with +6.0 ps in release 1.1 (+5.8 ps in 1.0) on a scan
   input (`scan_in[3]` to its chain's first flop), against an external
   minimum delay of 0. In 1.0 the least FF hold
@@ -114,8 +118,6 @@ Open, and listed so that nobody mistakes them for checks that passed:
 - The grade's clock tree and global route scripts (`flow/fast`) repeat most
   of the 1.0 scripts, which stay unchanged for 1.0 and 1.1, so a fix to one
   must be made in both.
-- The vectorless IR estimate (the stand-in for glitch power) was not run for
-  the grade; scaled from 1.152 GHz it would reach about 4.2% on VSS.
 
 ## Running it
 
@@ -134,6 +136,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make eco-gds` | release 1.1: the patched copy of the sources, its synthesis and difference, the ECO on the routed 1.0 database, its GDS (`eco-reports`, `eco-own-checks` for its timing and own checks) |
 | `make fast-gds` | release 1.2, the 1.25 GHz grade: synthesis of the patched copy at 800 ps and every stage to GDS in `build/fast` (any stage or check as `make fast-NAME`: `fast-reports`, `fast-own-checks`, `fast-timing-classes`, `fast-gate-skew`) |
 | `make views` | the hand-off views of release 1.1 from the ECO database and of release 1.2 from the grade's (Liberty at 800 ps): GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, each checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0 alone; `make fast-views` for 1.2 alone) |
+| `make ir-vectorless` | a vectorless IR-drop estimate of the 1.0 layout beside sign-off's (`make fast-ir-vectorless` for the grade; R23) |
 | `make gap` | the 1.1 layout timed with the grade's constraints, by class (R19) |
 | `make signoff` | a clean rebuild of 1.0 to GDS, the ECO and the 1.25 GHz grade, and the whole sign-off run and the project's own checks on all three layouts, with the DEF hash of each |
 | `make own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size |
