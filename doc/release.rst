@@ -11,7 +11,7 @@ and documents unless a release below says otherwise.
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
-1.2          ``d8841a0``  the 1.25 GHz grade: the 1.1 function built anew at
+1.2          ``67adfcc``  the 1.25 GHz grade: the 1.1 function built anew at
                           800 ps, same outline, keep-out and pins
 1.1          ``d4bab30``  1.0 with ``SAT_COUNT`` (0x000C), made by an ECO on
                           the routed 1.0 database
@@ -51,18 +51,20 @@ floorplan, the macros and the kernel banks stay where 1.0 has them.
 ================ ================================================================
 Run              Result
 ================ ================================================================
-R21              ``make signoff`` from a fresh clone of ``d8841a0`` and an empty
-                 build folder: 1.0 and 1.1 rebuilt bit for bit and SIGNOFF PASS;
-                 the grade built from synthesis to GDS and SIGNOFF PASS; every own
-                 check passed on all three layouts; figures recorded with
-                 ``--record``
-R22              ``signoff run signoff/sce_fast.toml --release`` on the R21 build:
-                 the release bars passed with nothing open
+R22              at ``67adfcc``, from a fresh clone and an empty build folder:
+                 ``make signoff`` rebuilt 1.0 and 1.1 bit for bit and built the
+                 grade from synthesis to GDS, SIGNOFF PASS on all three and every
+                 own check passed, figures recorded with ``--record``; then
+                 ``signoff run signoff/sce_fast.toml --release`` on that build
+                 passed with nothing open, and ``make views`` wrote the views
+                 of 1.1 and of the grade with the pin map unchanged
+R21              ``make signoff`` at ``d8841a0``: the same three layouts and
+                 results, the first sign-off of the grade
 R19, R20         the gap on the 1.1 layout, and the grade's layouts A and C
 ================ ================================================================
 
 ============================== ================ ================
-Figure (sign-off)              1.1 (R17, R21)   1.2 (R21)
+Figure (sign-off)              1.1 (R17, R21)   1.2 (R21, R22)
 ============================== ================ ================
 Core period                    868 ps           800 ps
 Setup slack at SS              +31.5 ps         +20.8 ps
@@ -76,10 +78,11 @@ Static IR drop, worst rail     0.85%            0.91%
 
 ``make views`` writes the grade's views into ``build/fast/views/`` beside
 those of 1.1, with Liberty models at 800 ps, and checks their pin map against
-``doc/pin_map.csv`` (``make fast-views`` writes the grade's alone). That
-``make views`` also builds the grade's views came after ``d8841a0``; it
-changes no build. *Scatter-correction engine: integration notes* (The
-1.25 GHz grade) lists what differs for the top.
+``doc/pin_map.csv`` (``make fast-views`` writes the grade's alone); R22 ran
+it at ``67adfcc``, and both pin maps equal the committed one. After
+``67adfcc``, ``7627d8c`` added the vectorless IR estimate (``make
+ir-vectorless``, R23), which changes no build. *Scatter-correction engine:
+integration notes* (The 1.25 GHz grade) lists what differs for the top.
 
 Release 1.1
 -----------

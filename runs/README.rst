@@ -35,6 +35,9 @@ R20   grade A and C        47,130 (C)     +8.8;      0          +10.9;    0     
 R21   1.0, 1.1, 1.2        44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r21_make_signoff_1_2.rst
       sign-off (PASS, all) 45,057;        +31.5;                +6.0;              0;    31,854;
                            47,130         +20.8                 +15.2              0     32,019
+R22   1.0, 1.1, 1.2        44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r22_release_1_2.rst
+      sign-off, release    45,057;        +31.5;                +6.0;              0;    31,854;
+      1.2 (PASS), views    47,130         +20.8                 +15.2              0     32,019
 R23   IR, vectorless       n/a            n/a        n/a        n/a       n/a      n/a   n/a          r23_ir_vectorless.rst
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 

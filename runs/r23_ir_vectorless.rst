@@ -21,7 +21,9 @@ layouts with a committed script, ``flow/ir_vectorless.tcl``
 The layouts are those of R22's ``make signoff`` (``build/sce``,
 ``build/eco`` and ``build/fast``, commit ``67adfcc``). The ECO's layout has
 the grid and bumps of 1.0, so it was run with the same script on 1.0's
-feed points.
+feed points. The figures below came from the script run by hand on those
+databases; ``make ir-vectorless`` and ``make fast-ir-vectorless``, run later in
+R22's clone at ``7627d8c``, gave the same figures for 1.0 and the grade.
 
 =================== ========== ========== ================= ================= ==================
 Layout              Power (mW) Macros     VDD drop          VSS drop          Worst VSS point

@@ -12,29 +12,31 @@ grades of the same outline and pins: 1.152 GHz and 1.25 GHz.
 
 ![Routed layout of release 1.2, the 1.25 GHz grade](doc/layout_fast.png)
 
-**Status: release 1.2, SIGNOFF PASS.** Release 1.2 (commit `d8841a0`) is
+**Status: release 1.2, SIGNOFF PASS.** Release 1.2 (commit `67adfcc`) is
 the 1.25 GHz grade: the function of release 1.1 built anew for an 800 ps core
 clock, in the outline, keep-out and pins of 1.0 and 1.1. Release 1.1 (commit
 `d4bab30`) is release 1.0 (commit `43ecd45`) with one more read-only
 register, `SAT_COUNT` at 0x000C, made as a functional ECO on the routed 1.0
-database (R16). `make signoff` at `d8841a0` rebuilt 1.0 and the 1.1 ECO from
+database (R16). `make signoff` at `67adfcc` rebuilt 1.0 and the 1.1 ECO from
 an empty build folder bit for bit, built the grade from synthesis to GDS,
 and passed every applicable sign-off check and every own check on all three
-layouts (R21); the release bars passed on the grade (R22). The pending list
-is empty. The release note is `doc/release.rst`, and the project's tools are
+layouts; the release bars then passed on the grade, and `make views` wrote
+its views with the pin map unchanged (R22; R21 had signed off the same
+layouts at `d8841a0`). The pending list is empty. The release note is `doc/release.rst`, and the project's tools are
 listed in `tools/README.rst`.
 
 ## Targets
 
 Release 1.1's figures come from R17 unless the row names another run of the
 runs table under `runs/`; release 1.0's are given where they differ, from
-R14 (R17 and R21 repeated both). Release 1.2's come from R21, at commit
-`d8841a0`; where its target differs from the specification's, the target
-is given with the figure. The SRAMs have typical-only timing views (derated
-10%) and no power model beyond the specified estimates, so timing, power and
-IR figures that involve them are estimates.
+R14 (R17, R21 and R22 repeated both). Release 1.2's come from R21, at
+commit `d8841a0`, and R22 repeated every one at `67adfcc`; where its target
+differs from the specification's, the target is given with the figure. The
+SRAMs have typical-only timing views (derated 10%) and no power model beyond
+the specified estimates, so timing, power and IR figures that involve them
+are estimates.
 
-| Target | Specification | Release 1.1 (`d4bab30`) | Release 1.0 (`43ecd45`) where it differs | Release 1.2, 1.25 GHz (`d8841a0`) | Run |
+| Target | Specification | Release 1.1 (`d4bab30`) | Release 1.0 (`43ecd45`) where it differs | Release 1.2, 1.25 GHz (`67adfcc`) | Run |
 |---|---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps (800 ps in 1.2) | slack +31.5 ps (TT +157.1, FF +208.3) | +30.7 ps (TT +156.0) | 800 ps: slack +20.8 ps (TT +131.2, FF +183.3) | R17, R14, R21 |
 | Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +18.4, FF +5.8 | SS +35.9 ps, FF +15.2 ps | R17, R14, R21 |
