@@ -110,4 +110,8 @@ the vectorless estimate of R23, which changes no build), with ``HOME`` unset,
 beside the release run: it passed in 26.6 minutes, against 20.5 in R21 on a
 machine that was not slowed. Its ``make ci`` includes the grade's
 ``lock,design`` checks, its flow through placement with the floorplan check
-and ``signoff run --early``.
+and ``signoff run --early``. Once this record's first version had landed
+(``1fa22f3``), ``.ci/run`` ran again from a fresh clone of it, alone on the
+machine: it passed in 31.7 minutes. Both runs are over the 20 minutes that
+CI aims at, on the same slow machine that took 162 minutes for ``make
+signoff``; R21's run of the same steps took 20.5.
