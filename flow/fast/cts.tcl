@@ -1,12 +1,4 @@
-# Clock tree of the 1.25 GHz grade, and repair against the built tree. It is the
-# tree of the 1.152 GHz design (flow/cts.tcl) with two changes, each at a cause read
-# in the grade's run records:
-# - the two clock gates of each lane stand side by side and hang on one leaf net, so
-#   that the clocks of a lane's product and accumulator registers part only behind
-#   the gates. On the 1.1 layout they parted at the root: the pair lost the on-chip
-#   variation of the whole tree, and its skew turned over between SS and FF.
-# - hold repair keeps a setup margin, so that its buffers go on no path that is
-#   short of setup.
+# Clock tree of the 1.25 GHz grade, and repair against it
 
 source flow/setup.tcl
 source flow/settings_fast.tcl
@@ -14,7 +6,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $cts_wire_layer
 unset_dont_use $hold_cells
 
-# The gates of each lane side by side, at the middle of the registers that they clock
+# The gates of each lane side by side, at the middle of the registers that they clock.
+# Where the tree parted a lane's product and accumulator clocks at the root (1.1
+# layout), the pair lost the variation of the whole tree and its skew turned over
+# between SS and FF; here the two clocks part only behind the gates.
 proc gate_registers {gate} {
   set registers {}
   set net [[$gate findITerm GCLK] getNet]
@@ -227,7 +222,8 @@ set reports [file rootname $::env(FLOW_OUT)]
 report_cts -out_file $reports.cts.txt
 report_clock_skew -digits 1 > $reports.skew.txt
 
-# Setup at the slow corner and hold at the fast one, in one pass each
+# Setup at the slow corner and hold at the fast one, in one pass each. Hold repair
+# keeps a setup margin, so that its buffers go on no path that is short of setup.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement

@@ -1,9 +1,9 @@
-# Floorplan of the 1.25 GHz grade: the floorplan of the 1.152 GHz design (outline,
-# keep-out, macros, taps, scan flops), with every pin then put where the committed
-# pin map has it, so that the SoC can take either grade in the same slot
+# Floorplan of the 1.25 GHz grade
 
 source flow/floorplan.tcl
 
+# Every pin where the committed pin map has it, so that the SoC can take either grade
+# in the same slot
 set pin_map doc/pin_map.csv
 set channel [open $pin_map]
 set placed 0

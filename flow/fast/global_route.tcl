@@ -1,6 +1,4 @@
-# Global route and repair on routed estimates, for the 1.25 GHz grade: the stage of
-# the 1.152 GHz design (flow/global_route.tcl), with hold repair keeping a setup
-# margin, so that its buffers go on no path that is short of setup
+# Global route and repair on routed estimates, for the 1.25 GHz grade
 
 source flow/setup.tcl
 source flow/settings_fast.tcl
@@ -13,6 +11,8 @@ dict for {layer adjustment} $route_adjustments {
 set reports [file rootname $::env(FLOW_OUT)]
 global_route -congestion_report_file $reports.congestion.rpt -verbose
 
+# Hold repair keeps a setup margin, so that its buffers go on no path that is short
+# of setup
 estimate_parasitics -global_routing
 set unrepaired_wns [worst_slack -max -corner ss]
 set unrepaired_tns [total_negative_slack -max -corner ss]
