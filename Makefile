@@ -24,6 +24,8 @@ SIGNOFF_CONFIG := signoff/sce.toml
 # Stage scripts; the 1.25 GHz grade names some of its own
 FLOORPLAN_TCL := flow/floorplan.tcl
 GPLACE_TCL := flow/global_place.tcl
+# Spare cells after detailed placement, in release 1.3 only
+SPARE_TCL :=
 PLACE_TCL := flow/place.tcl
 CTS_TCL := flow/cts.tcl
 GROUTE_TCL := flow/global_route.tcl
@@ -33,6 +35,8 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 PDN_DB := $(BUILD)/3_pdn.odb
 GPLACE_DB := $(BUILD)/4_gplace.odb
+SPARE_DB := $(BUILD)/5_spare.odb
+CTS_INPUT = $(if $(SPARE_TCL),$(SPARE_DB),$(PLACE_DB))
 PLACE_DB := $(BUILD)/5_place.odb
 CTS_DB := $(BUILD)/6_1_cts.odb
 GROUTE_DB := $(BUILD)/6_2_groute.odb
@@ -43,8 +47,6 @@ FINAL_GDS := $(BUILD)/6_final.gds
 CHECK_DEF ?= $(BUILD)/5_place.def
 MODES := func shift
 SIGNOFF_OUT ?= build/signoff/sce
-# The whole run took 37 minutes and about 10 GB on four cores
-SIGNOFF_JOBS ?= 4
 
 IMAGE_TOOL := openroad
 
@@ -57,10 +59,12 @@ all: gds
 
 # Stage keys: hashes of each stage's inputs, rewritten only when they change. Stages
 # go by content, not dates, because the checkout is laid anew while build/ stays.
+# Each make writes its own temporary, since lanes that run side by side can compute
+# the same key.
 define key
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+		if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(@F) changed"; fi
 endef
 
 # Synthesis
@@ -132,12 +136,22 @@ $(PLACE_DB): $(BUILD)/place.key
 	@grep -hE "$(PNR_CONGESTION)" $(LOGS)/place.log >> $(BUILD)/5_place.summary.txt
 	@cat $(BUILD)/5_place.summary.txt
 
+# Spare cells in islands, fixed, on the placed design
+.PHONY: spare
+spare: $(SPARE_DB)
+$(BUILD)/spare.key: $(PLACE_DB) FORCE
+	$(call key,$(PLACE_DB) $(FUNC_SDC) $(FLOW_COMMON) $(SPARE_TCL) flow/settings_spare.tcl,$(PNR_VERSION))
+$(SPARE_DB): $(BUILD)/spare.key
+	env FLOW_DB=$(PLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+		$(call pnr_run,$(SPARE_TCL),$(LOGS)/spare.log)
+	@grep -h "^Spares" $(LOGS)/spare.log
+
 # Clock tree, with setup and hold repaired against it at both corners
 cts: $(CTS_DB)
-$(BUILD)/cts.key: $(PLACE_DB) FORCE
-	$(call key,$(PLACE_DB) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) flow/report.tcl,$(PNR_VERSION))
+$(BUILD)/cts.key: $(CTS_INPUT) FORCE
+	$(call key,$(CTS_INPUT) $(SDC_FILES) $(FLOW_COMMON) $(CTS_TCL) flow/report.tcl,$(PNR_VERSION))
 $(CTS_DB): $(BUILD)/cts.key
-	env FLOW_DB=$(PLACE_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
+	env FLOW_DB=$(CTS_INPUT) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$@ \
 		$(call pnr_run,$(CTS_TCL),$(LOGS)/cts.log)
 	@grep -h "^Clock tree: [0-9]" $(LOGS)/cts.log
 	@cat $(BUILD)/6_1_cts.summary.txt
@@ -203,11 +217,13 @@ check-sources: $(BUILD)/power_sources.toml
 VIEW_BUILD ?= $(ECO)
 VIEW_DB = $(VIEW_BUILD)/6_final.odb
 VIEWS = $(VIEW_BUILD)/views
-# make views also writes the views of the 1.25 GHz grade into build/fast/views.
+# make views also writes the views of the 1.25 GHz grade and of release 1.3 into
+# build/fast/views and build/spare/views.
 .PHONY: view-files
 views: view-files
 ifeq ($(VIEW_BUILD),$(ECO))
 	$(MAKE) fast-views
+	$(MAKE) spare-views
 endif
 view-files: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
 $(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
@@ -272,7 +288,7 @@ $(LAYOUT_PICTURE): $(FINAL_DB) flow/image.tcl
 
 # Floorplan and scan targets on the placed DEF; a copy with a macro moved into the
 # keep-out must fail
-check-floorplan: $(PLACE_DB)
+check-floorplan: $(CTS_INPUT)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl
 	@awk '/^DIEAREA/ { w = $$7; h = $$8 } \
 		/fakeram7_256x32/ && !moved { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " int(w / 2) " " int(h / 3) " )"); moved = 1 } \
@@ -283,8 +299,8 @@ check-floorplan: $(PLACE_DB)
 	@grep -q "keep-out" $(LOGS)/check_bad_keepout.log && echo "check_floorplan.py fails on a macro in the keep-out, as it must"
 
 # Early sign-off: constraints and taps on the placed DEF
-early: $(PLACE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF)
+early: $(CTS_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(SIGNOFF_OUT)_early
 
 # The project's own checks beside sign-off
 ifneq ($(wildcard scripts/checks.mk),)
@@ -293,24 +309,49 @@ else
 own-checks: check-floorplan
 endif
 
-# Sign-off: every stage from a clean build folder to GDS, then the sign-off run and
-# the own checks. Its failures are the next work, listed in signoff/pending.
+# Sign-off: every stage from a clean build folder to GDS, then the sign-off runs and
+# the own checks. The layouts build in two lanes side by side, 1.0 and its ECO in
+# one and the two grades in the other, each layout at its pinned thread count, so a
+# lane's output comes out whole when it ends. The four sign-off runs then go side by
+# side, beside the own checks, which share their work folders and so run in turn.
+LEVELS := sce sce_eco sce_fast sce_spare
+# Jobs of each of the four sign-off runs that go side by side
+SIGNOFF_JOBS ?= 3
+.PHONY: signoff-base signoff-grades $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
 signoff:
-	rm -rf $(BUILD) $(ECO) $(FAST)
+	rm -rf $(BUILD) $(ECO) $(FAST) $(SPARE)
+	$(MAKE) eco-sources
+	$(MAKE) -j 2 -O signoff-base signoff-grades
+	status=0; \
+	$(MAKE) -j 5 -O -k $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks || status=1; \
+	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def $(SPARE)/6_final.def; do \
+		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
+	exit $$status
+
+signoff-base:
 	$(MAKE) gds bumps reports layout-picture
 	$(MAKE) check-sources
 	$(MAKE) eco-gds eco-reports eco-picture
+
+signoff-grades:
 	$(MAKE) fast-gds fast-bumps fast-reports fast-layout-picture
 	$(MAKE) fast-check-sources
+	$(MAKE) spare-gds spare-bumps spare-reports spare-layout-picture
+	$(MAKE) spare-check-sources
+
+signoff-run-sce:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-run-sce_eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-run-sce_fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-run-sce_spare:
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-own-checks:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) fast-own-checks || status=1; \
-	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def; do \
-		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
+	for level in own-checks eco-own-checks fast-own-checks spare-own-checks; do \
+		echo "== $$level"; $(MAKE) $$level || status=1; done; \
 	exit $$status
 
 # Reference model unit tests
@@ -336,14 +377,17 @@ bench-lanes4:
 # and stages stay as they were.
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+# The 1.0 sources, fixed here: the patched synthesis below gives RTL_FILES to its
+# prerequisites too, and the sources key must hash the same files in every make
+SOURCE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(SOURCE_RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/sce_eco.toml
 ECO_SIGNOFF_OUT ?= build/signoff/sce_eco
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/applied
 $(ECO)/sources.key: FORCE
-	$(call key,$(RTL_FILES) $(wildcard tb/*) $(SDC_FILES) $(ECO_PATCHES) eco/synth.sdc,eco sources)
+	$(call key,$(SOURCE_RTL_FILES) $(wildcard tb/*) $(SDC_FILES) $(ECO_PATCHES) eco/synth.sdc,eco sources)
 $(ECO_SRC)/applied: $(ECO)/sources.key
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -441,7 +485,28 @@ FAST_VARIABLES := BUILD=$(FAST) RTL_FILES='$(ECO_RTL_FILES)' \
 	VIEW_BUILD=$(FAST) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_fast CHECK_PERIOD_NS=0.8
 .PHONY: fast-%
 fast-%: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory $(FAST_VARIABLES) $(FAST_SYNTH_VARIABLES) $*
+	$(MAKE) --no-print-directory $(FAST_VARIABLES) $*
+
+# Release 1.3: the 1.25 GHz grade with spare cells, from the same sources, constraints
+# and stage scripts, and one more stage that puts in the spares after placement:
+# make spare-gds, spare-reports, spare-own-checks and so on.
+SPARE := build/spare
+SPARE_SIGNOFF_CONFIG := signoff/sce_spare.toml
+SPARE_SIGNOFF_OUT ?= build/signoff/sce_spare
+SPARE_VARIABLES := $(subst $(FAST),$(SPARE),$(filter-out SIGNOFF_% LAYOUT_PICTURE=% PLACED_PICTURE=% CHECK_BENCH_BUILD=%,$(FAST_VARIABLES))) \
+	SPARE_TCL=flow/spare.tcl CHECK_DEF=$(SPARE)/5_spare.def SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) \
+	LAYOUT_PICTURE=doc/layout_spare.png PLACED_PICTURE=doc/layout_spare_placed.png CHECK_BENCH_BUILD=build/bench_spare
+.PHONY: spare-%
+spare-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(SPARE_VARIABLES) $*
+
+# Clock arrival of the spare flops against the registers within their reach
+.PHONY: spare-clocks
+spare-clocks: $(SPARE)/6_final.func.txt flow/spare_clock.tcl
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
+		FLOW_SPEF=$(SPARE)/6_final.func.spef FLOW_OUT=$(SPARE)/6_final.spare_clocks.txt \
+		$(call pnr_run,flow/spare_clock.tcl,$(SPARE)/logs/spare_clocks.log)
+	@grep -h "^Spare clocks" $(SPARE)/logs/spare_clocks.log
 
 # Timing by class (failing and near paths, setup at SS and hold at FF) and clock
 # arrival by clock gate, on the final layout's extracted parasitics
@@ -479,21 +544,46 @@ gap: $(ECO)/6_final.odb flow/final_report.tcl flow/timing_classes.tcl flow/gate_
 		$(call pnr_run,flow/gate_skew.tcl,$(GAP)/gate_skew.log)
 	@cat $(GAP)/eco_800.func.txt $(GAP)/eco_800.classes.txt
 
-# Continuous integration. The 1.25 GHz grade has the RTL and bench of release 1.1,
-# whose bench, coverage and mutant runs above serve it too.
-ci: model-tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+# Continuous integration, in six lanes side by side. The 1.25 GHz grade and release
+# 1.3 have the RTL and bench of release 1.1, whose bench, coverage and mutant runs
+# serve them too.
+CI_THREADS ?= 3
+CI_SIGNOFF_JOBS ?= 3
+CI_LANES := ci-models ci-base ci-base-flow ci-eco ci-fast-flow ci-spare-flow
+.PHONY: $(CI_LANES)
+ci:
 	$(MAKE) eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_eco
+	$(MAKE) -j $(words $(CI_LANES)) -O $(CI_LANES) THREADS=$(CI_THREADS)
+
+ci-models: model-tests
 	$(MAKE) bench-lanes4
+
+ci-base:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
+
+ci-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_eco
+
+ci-base-flow:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_fast
+
+ci-fast-flow:
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design -j 1 --out build/signoff/ci_fast
 	$(MAKE) fast-ci-flow
 	$(MAKE) fast-early
 	$(MAKE) fast-check-floorplan
+
+# Release 1.3 through the spare stage and detailed placement, where its spare check
+# reads the placed layout
+ci-spare-flow:
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design -j 1 --out build/signoff/ci_spare
+	$(MAKE) spare-ci-flow
+	$(MAKE) spare-early
+	$(MAKE) spare-check-floorplan
+	$(MAKE) spare-check-spares
 
 clean:
 	rm -rf $(BUILD)

@@ -62,6 +62,18 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $macro_clock_terms] macro clock pins taken off their roots"
 
+# Spare flops, where there are any, come off their roots too and go onto the nearest
+# leaf of the tree once it is built. As sinks of the tree builder they drew a deeper
+# tree and a later mean clock arrival, which the port budgets count from.
+set spare_clock_terms {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_clock_terms [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $spare_clock_terms] spare flops taken off their roots"
+
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew -no_inverters
 
@@ -188,6 +200,33 @@ dict for {macro_name entries} $pins_by_macro {
     [[$best getMaster] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   incr index
 }
+
+# Each spare flop on the leaf of its root's tree whose buffer stands nearest
+set leaves_by_root {}
+foreach entry $spare_clock_terms {
+  lassign $entry iterm root_name
+  if {![dict exists $leaves_by_root $root_name]} {
+    dict set leaves_by_root $root_name [tree_leaves [$block findNet $root_name]]
+  }
+  lassign [[$iterm getInst] getLocation] flop_x flop_y
+  set best NULL
+  set best_distance inf
+  foreach leaf [dict get $leaves_by_root $root_name] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of the tree of $root_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+puts "Clock tree: [llength $spare_clock_terms] spare flops hung on the nearest leaves"
 global_connect
 detailed_placement
 
