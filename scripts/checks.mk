@@ -9,7 +9,7 @@ CHECK_THREADS := 4
 # Build folder of the layout checked: the ECO's is named here, not as BUILD, whose
 # stage rules it would meet
 CHECK_BUILD ?= $(BUILD)
-CHECK_LAYOUT = $(firstword $(wildcard $(CHECK_BUILD)/6_final.def) $(CHECK_BUILD)/5_place.def)
+CHECK_LAYOUT = $(firstword $(wildcard $(CHECK_BUILD)/6_final.def $(CHECK_BUILD)/5_spare.def) $(CHECK_BUILD)/5_place.def)
 CHECK_SYNTH = $(CHECK_BUILD)/synth/$(TOP).v
 CHECK_CASES := tests/cases/checks
 # RTL and bench of the layout checked: the patched copy for the ECO
@@ -19,9 +19,11 @@ CHECK_BENCH_BUILD ?= build/bench
 CHECK_PERIOD_NS ?= 0.868
 
 OWN_CHECKS := check-scan check-reset-x check-layout check-vt check-fetch check-frame-cycles check-size
+# The spare plan, on the levels that have the spare stage
+OWN_CHECKS += $(if $(SPARE_TCL),check-spares)
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) check-spares check-spares-bad
 
 # Every check runs, so that one failure hides no other
 own-checks:
@@ -147,5 +149,34 @@ check-size:
 check-size-bad:
 	$(call expect_failure,$(PYTHON) scripts/check_size.py --report $(CHECK_CASES)/size_over_plan.txt \
 		--figures $(CHECKS)/bad/size.txt,size)
+
+# Spare islands, reach of the registers to islands and kinds, tied inputs and open outputs
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT)
+
+# The first grid island taken out, with its tie nets and its pins in the other nets
+$(CHECKS)/bad/spares_island_removed.def: FORCE
+	@mkdir -p $(@D)
+	awk 'FNR == NR { if ($$1 == "COMPONENTS" || $$1 == "NETS") section = $$1; \
+			if ($$1 == "END") section = ""; \
+			if (match($$0, /^ *- spare_g[0-9][0-9]_[0-9][0-9]_/)) { prefix = substr($$0, RSTART, RLENGTH); sub(/^ *- /, "", prefix); \
+				if (section == "COMPONENTS") { if (island == "") island = prefix; cells[prefix]++ } \
+				if (section == "NETS") nets[prefix]++ } \
+			next } \
+		$$1 == "COMPONENTS" && NF == 3 { print "COMPONENTS " $$2 - cells[island] " ;"; next } \
+		$$1 == "NETS" && NF == 3 { print "NETS " $$2 - nets[island] " ;"; next } \
+		dropping { if ($$0 ~ /; *$$/) dropping = 0; next } \
+		match($$0, /^ *- /) && substr($$0, RLENGTH + 1, length(island)) == island { dropping = $$0 !~ /; *$$/; next } \
+		{ gsub("\\( " island "[a-z0-9]+_[0-9]+ [A-Za-z0-9]+ \\) ?", ""); print } \
+		END { if (island == "") exit 1; printf "removed %s: %d cells, %d nets\n", substr(island, 1, length(island) - 1), cells[island], nets[island] > "/dev/stderr" }' \
+		$(CHECK_LAYOUT) $(CHECK_LAYOUT) > $@
+
+# The layout may fail on other rules as well, so the missing tile must be among the failures
+check-spares-bad: $(CHECKS)/bad/spares_island_removed.def
+	$(call expect_failure,$(PYTHON) scripts/check_spares.py --def $< --figures $(CHECKS)/bad/spares.txt,spares)
+	@tile=$$(grep -m1 -o "^ *- spare_g[0-9][0-9]_[0-9][0-9]_" $(CHECK_LAYOUT) | sed 's/^ *- spare_//; s/_$$//'); \
+	if ! grep -q "^spare_failure tile $$tile has free room.* but no grid island" $(CHECKS)/bad/spares.txt; then \
+		echo "spares: the missing grid island $$tile is not among the failures"; exit 1; fi; \
+	echo "spares: tile $$tile is reported without its grid island"
 
 FORCE:
