@@ -500,7 +500,7 @@ SPARE_VARIABLES := $(subst $(FAST),$(SPARE),$(filter-out SIGNOFF_% LAYOUT_PICTUR
 spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(SPARE_VARIABLES) $*
 
-# Clock arrival of the spare flops against the registers within their reach
+# Clock arrival of the spare flops against the registers on their leaf nets
 .PHONY: spare-clocks
 spare-clocks: $(SPARE)/6_final.func.txt flow/spare_clock.tcl
 	env FLOW_CLOCK_TREE=1 FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
