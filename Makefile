@@ -314,16 +314,18 @@ endif
 # one and the two grades in the other, each layout at its pinned thread count, so a
 # lane's output comes out whole when it ends. The four sign-off runs then go side by
 # side, beside the own checks, which share their work folders and so run in turn.
+# Runs that write the record go one at a time, since each rewrites runs/signoff.csv.
 LEVELS := sce sce_eco sce_fast sce_spare
-# Jobs of each of the four sign-off runs that go side by side
+# Jobs of each sign-off run
 SIGNOFF_JOBS ?= 3
-.PHONY: signoff-base signoff-grades $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
+.PHONY: signoff-base signoff-grades $(addprefix signoff-run-,$(LEVELS)) signoff-runs signoff-own-checks
 signoff:
 	rm -rf $(BUILD) $(ECO) $(FAST) $(SPARE)
 	$(MAKE) eco-sources
 	$(MAKE) -j 2 -O signoff-base signoff-grades
 	status=0; \
-	$(MAKE) -j 5 -O -k $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks || status=1; \
+	$(MAKE) -j 5 -O -k $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-runs,$(addprefix signoff-run-,$(LEVELS))) \
+		signoff-own-checks || status=1; \
 	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def $(SPARE)/6_final.def; do \
 		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
 	exit $$status
@@ -347,6 +349,11 @@ signoff-run-sce_fast:
 	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 signoff-run-sce_spare:
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-runs:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-run-$$level || status=1; done; \
+	exit $$status
 
 signoff-own-checks:
 	status=0; \
