@@ -357,7 +357,12 @@ def main():
         core_lengths = lengths[:int(settings["scan_ring_chain"])]
         if max(core_lengths) > 1.1 * min(core_lengths) + 2:
             fail(f"clk scan chains are unbalanced: {core_lengths}")
-    missing = [name for name in flops if seen[name] == 0]
+    # Spare flops stand outside the chains by the spare plan; the spare check sees
+    # that their scan inputs are tied
+    spares = [name for name in flops if seen[name] == 0 and name.startswith("spare_")]
+    if spares:
+        notes.append(f"{len(spares)} spare flops outside the chains")
+    missing = [name for name in flops if seen[name] == 0 and not name.startswith("spare_")]
     doubled = [name for name in flops if seen[name] > 1]
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
