@@ -507,6 +507,30 @@ SPARE_VARIABLES := $(subst $(FAST),$(SPARE),$(filter-out SIGNOFF_% LAYOUT_PICTUR
 spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(SPARE_VARIABLES) $*
 
+# A change in metal only on the routed database of release 1.3, in its own build
+# folder: make metal-eco METAL_EDITS=FILE, from an edit list that takes spares and
+# rewires pins, then make metal-gds, metal-reports and so on on the result
+METAL := build/metal
+METAL_EDITS ?=
+METAL_VARIABLES = $(subst BUILD=$(SPARE),BUILD=$(METAL),$(SPARE_VARIABLES)) LAYOUT_PICTURE=$(METAL)/layout.png
+.PHONY: metal-eco metal-%
+ifneq ($(BUILD),$(METAL))
+metal-eco: $(METAL)/6_3_route.odb
+$(METAL)/metal.key: $(SPARE)/6_final.odb FORCE
+	@test -n "$(METAL_EDITS)" || { echo "metal-eco needs METAL_EDITS, the edit list"; exit 1; }
+	$(call key,$(SPARE)/6_final.odb $(METAL_EDITS) constraints/fast/sce_fast_func.sdc $(FLOW_COMMON) flow/metal_eco.tcl,$(PNR_VERSION))
+$(METAL)/6_3_route.odb: $(METAL)/metal.key
+	@mkdir -p $(METAL)/logs
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
+		FLOW_ECO_EDITS=$(METAL_EDITS) FLOW_OUT=$@ $(call pnr_run,flow/metal_eco.tcl,$(METAL)/logs/metal_eco.log)
+	@grep -h "^Metal ECO:\|^Route:" $(METAL)/logs/metal_eco.log
+	@if grep -q "^Route: [1-9]" $(METAL)/logs/metal_eco.log; then rm -f $@; exit 1; fi
+
+# The later stages take the ECO's routed database as it is
+metal-%: metal-eco
+	$(MAKE) --no-print-directory $(METAL_VARIABLES) -o $(METAL)/6_3_route.odb $*
+endif
+
 # Clock arrival of the spare flops against the registers on their leaf nets
 .PHONY: spare-clocks
 spare-clocks: $(SPARE)/6_final.func.txt flow/spare_clock.tcl
