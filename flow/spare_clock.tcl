@@ -12,6 +12,31 @@ proc arrivals {inst} {
   list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
 }
 
+# Registers on a leaf net; for a spare island's own buffer, those on the leaf that
+# feeds it
+proc registers_on {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+proc leaf_registers {net} {
+  set registers [registers_on $net]
+  if {[llength $registers]} {
+    return $registers
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [registers_on [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  return {}
+}
+
 # Each spare flop against the registers on its leaf net
 set channel [open $::env(FLOW_OUT) w]
 puts $channel [format "%-28s %-8s %5s %8s %8s %8s %8s" flop clock leaf ss ss_delta ff ff_delta]
@@ -26,16 +51,14 @@ foreach inst [get_cells spare_*flop*] {
   set sum_late 0.0
   set sum_early 0.0
   set near 0
-  foreach iterm [$net getITerms] {
-    set other [$iterm getInst]
-    if {[string match spare_* [$other getName]] || ![[$other getMaster] isSequential]} continue
-    lassign [arrivals [get_cells [$other getName]]] other_late other_early
+  foreach register [leaf_registers $net] {
+    lassign [arrivals [get_cells [$register getName]]] other_late other_early
     set sum_late [expr {$sum_late + $other_late}]
     set sum_early [expr {$sum_early + $other_early}]
     incr near
   }
   if {$near == 0} {
-    error "no register on the clock net of $name"
+    error "no register on the clock leaf of $name"
   }
   set delta_late [expr {$late - $sum_late / $near}]
   set delta_early [expr {$early - $sum_early / $near}]

@@ -201,32 +201,77 @@ dict for {macro_name entries} $pins_by_macro {
   incr index
 }
 
-# Each spare flop on the leaf of its root's tree whose buffer stands nearest
-set leaves_by_root {}
-foreach entry $spare_clock_terms {
-  lassign $entry iterm root_name
-  if {![dict exists $leaves_by_root $root_name]} {
-    dict set leaves_by_root $root_name [tree_leaves [$block findNet $root_name]]
-  }
-  lassign [[$iterm getInst] getLocation] flop_x flop_y
-  set best NULL
+# Each spare flop on the leaf of its root's tree that has a register nearest to it.
+# The flops of an island far from every such register share a buffer of their own,
+# on that leaf beside its register, since a long leaf wire would slow that leaf's
+# clock edges and a buffer fed from higher up would shift the tree's arrivals.
+proc nearest_sink {sinks x y} {
+  set best {}
   set best_distance inf
-  foreach leaf [dict get $leaves_by_root $root_name] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  foreach sink $sinks {
+    lassign $sink leaf sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best [list $leaf $sink_x $sink_y $distance]
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
-    error "no leaf of the tree of $root_name for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
+  return $best
 }
-puts "Clock tree: [llength $spare_clock_terms] spare flops hung on the nearest leaves"
+set sinks_by_root {}
+set far_by_island {}
+set hung 0
+foreach entry $spare_clock_terms {
+  lassign $entry iterm root_name
+  if {![dict exists $sinks_by_root $root_name]} {
+    set sinks {}
+    foreach leaf [tree_leaves [$block findNet $root_name]] {
+      foreach term [$leaf getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
+          lappend sinks [list $leaf {*}[[$term getInst] getLocation]]
+        }
+      }
+    }
+    dict set sinks_by_root $root_name $sinks
+  }
+  set flop [$iterm getInst]
+  set nearest [nearest_sink [dict get $sinks_by_root $root_name] {*}[$flop getLocation]]
+  if {![llength $nearest]} {
+    error "no leaf of the tree of $root_name for [$flop getName]"
+  }
+  if {[lindex $nearest 3] <= $spare_leaf_reach * $dbu} {
+    $iterm connect [lindex $nearest 0]
+    incr hung
+  } else {
+    regsub {_(ring)?flop_[0-9]+$} [$flop getName] {} island
+    dict lappend far_by_island [list $island $root_name] $iterm
+  }
+}
+set index 0
+dict for {key terms} $far_by_island {
+  lassign $key island root_name
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [nearest_sink [dict get $sinks_by_root $root_name] [expr {$sum_x / [llength $terms]}] \
+    [expr {$sum_y / [llength $terms]}]] leaf sink_x sink_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cts_buffers 0]] clock_spare_buffer_$index]
+  set net [odb::dbNet_create $block clock_spare_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    $term connect $net
+  }
+  $buffer setLocation $sink_x $sink_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "Clock tree: $hung spare flops hung on the nearest leaves, [expr {[llength $spare_clock_terms] - $hung}] on $index buffers of their own"
 global_connect
 detailed_placement
 
