@@ -48,3 +48,19 @@ sce_fast,setup_slack_ns,0.020844
 sce_fast,synth_cells,33687
 sce_fast,timed_endpoints,35160
 sce_fast,wire_length_um,554552
+sce_spare,bench_busy_from_ns,251528
+sce_spare,bench_busy_to_ns,283448
+sce_spare,bench_pair_cycles,4800
+sce_spare,cell_area_um2,6813.38
+sce_spare,core_area_um2,58320
+sce_spare,die_area_um2,59492.2
+sce_spare,excepted_endpoints,400
+sce_spare,exceptions,10
+sce_spare,hold_slack_ns,0.003648
+sce_spare,max_delays_ns,0.8
+sce_spare,period_ns,0.8
+sce_spare,power_mw,151.542
+sce_spare,setup_slack_ns,0.007674
+sce_spare,synth_cells,33687
+sce_spare,timed_endpoints,35160
+sce_spare,wire_length_um,552413
