@@ -5,7 +5,7 @@
 set lane_gate_pattern {u_engine.g_lane*.u_lane.u_front_gate.u_icg}
 set lane_front_gate u_front_gate
 set lane_acc_gate u_acc_gate
-# Spare flops join a leaf net that has a clock pin this near (um), else a buffer of
+# Spare flops join a leaf net that has a register this near (um), else a buffer of
 # their own
 set spare_leaf_reach 10.0
 # Hold repair leaves this much setup slack on the paths that it buffers

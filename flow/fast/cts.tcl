@@ -201,11 +201,11 @@ dict for {macro_name entries} $pins_by_macro {
   incr index
 }
 
-# Each spare flop on the leaf of its root's tree that has a clock pin (a register's
-# or a clock gate's) nearest to it. The flops of an island far from every such pin
-# share a buffer of their own, on that leaf beside the pin, since a long leaf wire
-# would slow that leaf's clock edges and a buffer fed from higher up would shift
-# the tree's arrivals.
+# Each spare flop on the leaf of its root's tree that has a register nearest to it.
+# Leaves that feed clock gates alone come early, so they are passed by. The flops
+# of an island far from every register share a buffer of their own, on that leaf
+# beside its register, since a long leaf wire would slow that leaf's clock edges
+# and a buffer fed from higher up would shift the tree's arrivals.
 proc nearest_sink {sinks x y} {
   set best {}
   set best_distance inf
@@ -228,8 +228,10 @@ foreach entry $spare_clock_terms {
     set sinks {}
     foreach leaf [tree_leaves [$block findNet $root_name]] {
       foreach term [$leaf getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
-          lappend sinks [list $leaf {*}[[$term getInst] getLocation]]
+        set sink [$term getInst]
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" \
+          && ![string match ICG* [[$sink getMaster] getName]]} {
+          lappend sinks [list $leaf {*}[$sink getLocation]]
         }
       }
     }
