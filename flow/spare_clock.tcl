@@ -18,7 +18,9 @@ proc registers_on {net} {
   set registers {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match spare_* [$inst getName]] && ![string match ICG* $master] \
+      && [[$inst getMaster] isSequential]} {
       lappend registers $inst
     }
   }
@@ -37,9 +39,28 @@ proc leaf_registers {net} {
   return {}
 }
 
+# Mean arrival of every register of each clock, for flops whose leaf feeds clock
+# gates alone
+set clock_means {}
+foreach clock {clk ring_clk} {
+  set sum_late 0.0
+  set sum_early 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [$block findInst [file dirname [get_full_name $pin]]]
+    if {$inst eq "NULL" || [string match spare_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]] \
+      || ![[$inst getMaster] isSequential] || [get_name [get_property $pin clocks]] ne $clock} continue
+    set sum_late [expr {$sum_late + [get_property $pin arrival_max_rise]}]
+    set sum_early [expr {$sum_early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  dict set clock_means $clock [list [expr {$sum_late / $count}] [expr {$sum_early / $count}]]
+}
+
 # Each spare flop against the registers on its leaf net
 set channel [open $::env(FLOW_OUT) w]
 puts $channel [format "%-28s %-8s %5s %8s %8s %8s %8s" flop clock leaf ss ss_delta ff ff_delta]
+set on_gates 0
 set worst_late 0.0
 set worst_early 0.0
 set flops 0
@@ -58,15 +79,22 @@ foreach inst [get_cells spare_*flop*] {
     incr near
   }
   if {$near == 0} {
-    error "no register on the clock leaf of $name"
+    lassign [dict get $clock_means $clock] mean_late mean_early
+    set delta_late [expr {$late - $mean_late}]
+    set delta_early [expr {$early - $mean_early}]
+    set near gates
+  } else {
+    set delta_late [expr {$late - $sum_late / $near}]
+    set delta_early [expr {$early - $sum_early / $near}]
   }
-  set delta_late [expr {$late - $sum_late / $near}]
-  set delta_early [expr {$early - $sum_early / $near}]
   set worst_late [expr {max($worst_late, abs($delta_late))}]
   set worst_early [expr {max($worst_early, abs($delta_early))}]
-  puts $channel [format "%-28s %-8s %5d %8.1f %+8.1f %8.1f %+8.1f" $name $clock $near $late $delta_late $early $delta_early]
+  if {$near eq "gates"} {
+    incr on_gates
+  }
+  puts $channel [format "%-28s %-8s %5s %8.1f %+8.1f %8.1f %+8.1f" $name $clock $near $late $delta_late $early $delta_early]
   incr flops
 }
 close $channel
-puts [format "Spare clocks: %d flops, arrival within %.1f ps at SS and %.1f ps at FF of the mean of the registers on their leaf nets" \
-  $flops $worst_late $worst_early]
+puts [format "Spare clocks: %d flops, arrival within %.1f ps at SS and %.1f ps at FF of the mean of the registers on their leaf nets; %d on leaves of clock gates alone, against the mean of all registers" \
+  $flops $worst_late $worst_early $on_gates]
