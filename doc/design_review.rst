@@ -373,3 +373,145 @@ layouts).
        the lane path's 47 ps. Shift mode is timed on the grade at sign-off.
        The SDC comment was shortened.
      - R21 (both modes)
+
+Review of the spare plan
+------------------------
+
+The spare plan of release 1.3 (*Scatter-correction engine: specification*,
+Spare cells), with the requirements, the grade's class table of R20 and the
+first spare layout (R24 layout A), went to a reader who had no part in it, to
+break the plan on reach, hold, the spare flops, utilization and what a fix
+would not find. The reader computed from the Liberty, LEF and RC files, the
+class table's path file and layout A's DEF, and ran no flow or sign-off
+tool. Runs are those of R24 (layouts A to G) and R27 (sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - minor
+     - The 80 ps cost at 30 um holds for a NAND2 (82 ps) but not for the
+       AO-type cells that fixes mostly use (AO21 88 ps, AO22 92 ps), and the
+       wire's RC over both legs is about 7 ps, not under 3.
+     - The plan gives the cost by kind and the share of ends at 92 ps and at
+       48 ps (an AO22 at 10 um), on the spare layout itself.
+     - ``make spare-timing-classes`` (R24 G)
+   * - SP-2
+     - serious
+     - Counted bit by bit, a condition on the 32 ``u_frame.src_slice``
+       flops found 8 of the 32 AO21 or OA21 it needs within 30 um, and
+       ``u_correct.r5_estimate`` 17 of 48. The plan's union count over a
+       whole unit hid it.
+     - The frame control, correction stage, blend and sequencer get one
+       island for each 150 registers, at cluster centres, with 12 AO-type
+       cells each, and the grid islands carry four. The spare check reports
+       the buses of 16 bits and more that find one AO21, OA21 or AO22 of
+       their own for every bit: 128 of 135 on layout G (of the frame's 23
+       buses, 4 were served on layout A and 20 are on G).
+     - spare check (bus figure), R24
+   * - SP-3
+     - serious
+     - The plan asked for one or two delay cells at each changed end, which
+       the pool does not hold near a 32-flop change, and the spare flops'
+       clock arrival was never measured.
+     - A gate added on a D input lengthens that path, so delay cells serve
+       only the new short paths of a change; the plan now says so. The spare
+       flops were measured: the 76 on leaves arrive within 3 ps of their
+       leaf's registers, and the 84 behind island buffers (added for the
+       clock slew, R24 F and G) 34 to 55 ps later at SS and 17 to 27 ps at
+       FF. The plan gives both figures to a fix.
+     - ``make spare-clocks`` (R24 G); hold at FF at sign-off (R27)
+   * - SP-4
+     - serious
+     - Every spare flop took its island's clock, so the ring node island
+       had six flops on ``ring_clk`` against the plan's four, and 26 of the
+       115 ``ring_clk`` registers were over 30 um from any ``ring_clk``
+       spare flop.
+     - Kind ``flop`` is always on ``clk`` and ``ringflop`` on ``ring_clk``.
+       Ring cover islands put two ``ring_clk`` flops within reach of every
+       ``ring_clk`` register (three islands, worst 22.4 um). The spare check
+       traces every spare flop's clock and the ``ring_clk`` reach.
+     - spare check (R24 G, R27)
+   * - SP-5
+     - serious
+     - The spare layout's tree differed from the grade's although both
+       started from one global placement: 860 buffers against 792, the mean
+       clock arrival (which the port budgets count from) 40 ps later, and the
+       reset path at +1.2 ps after global routing against +61 ps.
+     - Measured over layouts A to F: the mean arrival on the flow's
+       extraction varied from 316 to 342 ps (grade 306) with small changes of
+       placement, and the reset bound moves with it. Layouts E and F put the
+       spares in after detailed placement (placed cells moved by 5.5 um at
+       most) and keep the spare flops away from the tree builder. Layout G,
+       the release, keeps +52.6 ps on the reset bound (grade +74.9 ps).
+     - R24; sign-off slack and clocks (R27)
+   * - SP-6
+     - minor
+     - The share-of-ends table came from a layout without spares.
+     - It is now taken on layout G.
+     - ``make spare-timing-classes`` (R24 G)
+   * - SP-7
+     - minor
+     - A spare flop is RVT (about 90 ps clock-to-output at SS), has only QN,
+       and stands outside the chains, so it cannot add a pipeline stage on
+       the tight classes, and stitching it in adds a scan-input hold path.
+     - The plan and the integration notes state these limits and ask a fix
+       that uses a spare flop to repeat the scan check and shift-mode hold.
+     - plan text only; no run
+   * - SP-8
+     - minor
+     - The 128 ``clk`` spare flops are never gated and add clock power.
+     - 76 hang on existing leaves; the other 84 share 43 island buffers.
+       Their cost is in the power figure of 1.3 against 1.2.
+     - sign-off power (R27)
+   * - SP-9
+     - minor
+     - The sign-off checks might flag the spares (tied inputs, open outputs,
+       registers that synthesis never made).
+     - Run on the spare layout: structure and the equivalence checks pass
+       with no entry for the spares.
+     - sign-off (R24 E to G, R27)
+   * - SP-10
+     - note
+     - 246 spare cells stand in the 6 um hold strips of layout A, at most
+       0.9% of a strip's area.
+     - No change; cover islands keep only the 2 um halo.
+     - reader's computation
+   * - SP-11
+     - note
+     - Island cells lie up to 5.3 um from the island point, and the check
+       judged reach by island centre only.
+     - The spare check also requires a spare of every kind of the grid mix
+       within 30 um of every ``clk`` register (worst 27.2 um on layout G).
+     - spare check
+   * - SP-12
+     - serious
+     - One island at a spread unit's centroid reached 11 to 18% of the
+       frame, correction and blend registers.
+     - As SP-2: clusters of 150 registers.
+     - spare check (bus figure), R24
+   * - SP-13
+     - note
+     - An input loads about 1 fF, not 0.6 fF; the tie nets still stay under
+       about 34 fF against 46 fF.
+     - The plan's figure is corrected.
+     - sign-off electrical (R27)
+   * - SP-14
+     - note
+     - The pool cannot serve a new clock gate, an asynchronous-reset flop, a
+       synchronizer, wide arithmetic or a change of threshold.
+     - Listed in the plan as changes that need new base layers.
+     - plan text only
+   * - SP-15
+     - note
+     - A spare taken into use keeps its ``spare_`` name and dont_touch mark.
+     - The metal-only stage takes a spare by name, clears its mark, and
+       keeps the marks of the tie nets that the other spares stay on. A fix
+       script finds free spares by their inputs still on a tie net.
+     - integration notes; metal-only stage

@@ -554,3 +554,211 @@ Power and IR drop scale with the clock: the sign-off configuration of the
 grade takes the macro estimates times 1250/1152 and the bench's busy
 workload at 800 ps. The 1.1 layout dropped 0.81% (VDD) and 0.85% (VSS) of
 the 3% allowed.
+
+Spare cells
+-----------
+
+Release 1.3 is the 1.25 GHz grade with spare cells in its base layers, so
+that a late fix can be made in the metal layers alone. Its function,
+outline, keep-out, pins, supply plan and targets are those of the grade. The
+fix is not known yet, so we size the pool from the changes that a block of
+this kind usually sees, and place it where they land. A change in metal only
+adds no cell: the gates, flops, buffers and delay cells that it needs,
+including those that hold and slew repair will want once it is wired, must
+already stand near the logic that it joins.
+
+Where changes land
+~~~~~~~~~~~~~~~~~~
+
+================================ ================================================
+Area                             Typical late change
+================================ ================================================
+Register file and its decode     a new read-only or control field
+Frame control and its counters   a condition added to a count or a state
+Correction stage, blend          a changed rounding, saturation or select
+Sequencer                        a changed bound or step of the walk
+Lanes                            a changed enable or clear condition
+Ring node (``ring_clk``)         a status bit or a handshake condition
+Test ports                       a changed gating of ``test_mode`` or ``scan_en``
+================================ ================================================
+
+We size the pool against these example changes:
+
+============================================ ===================================
+Change                                       Spare cells it needs near the logic
+============================================ ===================================
+A new 16-bit read-only field, with its       16 AO22 on the read mux, 4 to 8
+decode and read path                         two-input gates and 2 inverters for
+                                             the decode, 1 strong buffer for the
+                                             select
+A condition added to the next state of 16    one AO21, OA21 or AO22 for each flop,
+to 32 flops                                  2 to 4 gates for the condition, 1 or
+                                             2 strong buffers to fan it out
+A new sticky status bit                      1 flop, 1 AO21 to hold it, 1 AO22 on
+                                             the read path, 1 inverter (the flop
+                                             has only QN)
+A changed enable or polarity                 1 inverter or 1 two-input gate
+A new short path (a register into a          1 or 2 delay cells at the capturing
+register, or a spare flop into a chain)      end
+============================================ ===================================
+
+A gate added on a D input lengthens that path, so most changes need no hold
+repair. Delay cells serve the new short paths, which are few in a change.
+
+Reach and island pitch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spare that stands d um from the logic that it joins adds up to 2d of wire,
+out and back, and its own delay. At SS an x1 gate of the kit loads
+5.1 ps/fF (NAND2x1, 20 ps input slew) and the router's layers average
+0.173 fF/um, so each um driven by an x1 cell costs about 0.9 ps, and about
+0.46 ps behind an x2 cell. At 30 um a spare costs 82 ps (NAND2x1), 88 ps
+(AO21x1) or 92 ps (AO22x1), the wire's own RC over both legs included, and
+38 to 48 ps at 10 um.
+
+The share of setup ends at SS with that much room (every end counted once),
+on the layout of release 1.3 (R24 layout G, ``make spare-timing-classes``
+with ``NEAR_PS=1000``):
+
+=================================== ===== ========== ======== ======== ========
+Class                               Ends  Worst (ps) Below 92 92 ps    48 ps
+=================================== ===== ========== ======== ======== ========
+Correction stage                    3252  +8.6       181      94.4%    98.6%
+Register file                       351   +17.0      13       96.3%    98.6%
+Lane multiplier and accumulator     3021  +17.2      436      85.6%    91.9%
+Blend                               2370  +18.6      67       97.2%    98.6%
+SRAM pins                           2647  +32.4      100      96.2%    99.8%
+Frame control                       1811  +32.9      54       97.0%    99.6%
+Ports                               209   +43.0      51       75.6%    98.1%
+Binning                             976   +45.6      10       99.0%    99.9%
+Sequencer                           1045  +91.8      1        99.9%    100%
+Ring node                           78    +109.3     0        100%     100%
+Crossbar, crossings, fetch, other   1623  +150.8     0        100%     100%
+=================================== ===== ========== ======== ======== ========
+
+The last two columns give the share of ends with at least the cost of an
+AO22 spare at 30 um (92 ps) and at 10 um (48 ps).
+
+We set the reach to 30 um (Manhattan). A spare of any kind at full reach
+then fits on at least 85% of the ends of every class but the ports (76%),
+and the control logic, where most fixes land, keeps 96 to 100%. Nearer
+spares serve the rest: at 10 um, 48 ps, which leaves 8% of the lane ends and
+2% of the ports without room. A fix on those paths needs a spare beside the
+lanes, a buffer of the island to drive the return wire, or new base layers.
+
+Islands stand on a grid of 25 um tiles. Any point of a tile lies within
+25 um of its centre, and the legalizer moves an island's cells by up to about
+5 um, so a register in a tile with an island finds the island within reach.
+
+Mix and count
+~~~~~~~~~~~~~
+
+========================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Island                    Flop NAND NOR  AO21 AO22 OA21 INV  BUF2 BUF4 HB1  HB2  Tie
+========================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+Grid, cover               2    2    1    2    1    1    1    1    1    1    1    1
+Cluster of a spread unit  2    2    1    6    4    2    2    1    1    1    1    2
+Register file             4    4    4    4    16   1    2    1    1    1    1    4
+Each lane                      1    1    2              1              1         1
+Ring node                 4*   2    2    2              2    1         2         1
+Ring cover                2*   1                        1                        1
+Test ports                     2    2    1              2    1    1    1         1
+========================= ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+Flops marked * are clocked by ``ring_clk``. The cells are ``SDFHx1`` in RVT,
+as 85% of the block's registers are, and LVT ``NAND2x1``, ``NOR2x1``,
+``AO21x1``, ``AO22x1``, ``OA21x2``, ``INVx1``, ``BUFx2``, ``BUFx4f``,
+``HB1xp67`` and ``HB2xp67``, all of which synthesis and repair already use
+here. A change of threshold is a change of the base layers, so the spares'
+thresholds are fixed now.
+
+The frame control, the correction stage, the blend and the sequencer spread
+over up to 200 x 120 um, so one island at a unit's centroid would reach only
+a fifth of its registers. They get one island for each 150 of their
+registers instead, at the centres of clusters of those registers, with six
+AO21, two OA21 and four AO22 each. With the grid's four complex gates a
+tile, a condition on any register bus of 16 bits or more in the control,
+correction, blend, sequencer and ring units finds one AO21, OA21 or AO22 of
+its own within reach for each bit. On layout G, 128 of the 135 buses of 16
+bits and more find one for every bit. The seven others are four lane
+product and coefficient buses and three of the frame's source-slice buses,
+which miss one to five cells (R24).
+
+With the grade's placement this gives 39 grid islands, 39 unit islands, 6
+cover and 3 ring cover islands: 1,516 cells of 48,394 placed (3.1%) and
+173 um2, 2.5% of the standard-cell area, which raises the utilization from
+55.3% to 55.6% (R24 layout E). Blocks commonly carry 1 to 3%. The count sits
+at the top of that range because we want a 32-bit change to find its gates
+in every control bus, but the area stays low, since most spares are
+two-input and AO-type gates.
+
+Flops, ties and names
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are joined to their clock's root net at the spare stage. The
+clock tree stage takes them off before it builds the tree, so that the tree
+builder sees the grade's sinks, and then hangs each on the leaf of the
+ungated tree that clocks a register within 10 um of it. Leaves that feed
+clock gates alone are passed by, because they come up to 155 ps early (R24
+F). The flops of an island farther from every register (corner tiles,
+channels) share a ``BUFx4`` of their own on the nearest leaf, beside its
+register, because a long leaf wire would break the 60 ps clock slew limit
+(R24 E). On the routed layout the 76 flops on leaves arrive within 3 ps of
+their leaf's registers, and the 84 behind the 43 island buffers 34 to 55 ps
+later at SS and 17 to 27 ps later at FF (``make spare-clocks``, R24 G). A
+change that uses a spare flop needs no change of the clock network, but one
+behind a buffer captures and launches that much later.
+The kit's scan flops have no reset pin, so a spare flop takes a
+reset in logic, through a spare gate on its D input from the synchronized
+reset. Their D, SI and SE inputs are tied low and they stand outside the scan
+chains. A change that uses one can add it to a chain in metal, and the chain
+order then changes with it.
+
+Every spare input is tied low by a ``TIELOx1`` of its island, one for each 36
+inputs at most. An input loads about 1 fF, so a tie drives up to about 34 fF
+with its wire, against the cell's limit of 46 fF at SS. Every output is left
+open. Every spare is named ``spare_<island>_<kind>_<index>``
+(``spare_g05_04_nand2_1``, ``spare_frame3_ao21_5``), so that a later ECO
+script finds them by query. Spares other than flops are fixed and marked
+dont_touch, and so are their tie nets. The flops are fixed only, because the
+tree builder stops on a register that may not be touched.
+
+Placement
+~~~~~~~~~
+
+The spare stage runs on the placed design, after detailed placement and its
+repair, and every island is found by query of that database:
+
+- Grid islands: the core is cut into 25 um tiles from its lower left corner.
+  A tile gets an island when at least a quarter of it is free row area, that
+  is on a row and more than 8 um from every macro (the 2 um halo and the 6 um
+  hold strip beside the macro pins). The island stands at the free point
+  nearest the tile's centre.
+- Unit islands stand at the unit's register nearest the centroid of its
+  registers, or of each cluster of them. The test ports' island stands at the
+  free point nearest the centroid of their pins.
+- Cover islands: any register of ``clk`` that finds no island with every kind
+  of the grid mix within 26 um (the 30 um reach less the legalizer's move)
+  gets such an island at the free point nearest it, clear of the macros' 2 um
+  halo. These are the registers in the channels between macros. Ring cover
+  islands do the same for registers of ``ring_clk`` far from the ring node's
+  spare flops.
+
+The legalizer then puts each island's cells on the rows nearest its point
+and moves the placed cells aside where they land (by 5.5 um at most in R24
+layouts E to G), so the clock tree is built on the grade's placement. Our own
+spare check reads
+the routed layout against these rules, and checks that every register of
+``clk`` finds a spare of every kind of the grid mix within 30 um.
+
+What the pool cannot serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new clock gate, a flop with an asynchronous reset, a synchronizer (which
+would also need a crossing entry in the sign-off configuration), wide
+arithmetic (there are no XOR or adder spares), a change of threshold or drive
+strength, and more than a few complex gates of new logic in one tile all need
+new base layers. A spare flop has an RVT clock-to-output of about 90 ps at
+SS, so it cannot add a pipeline stage on the lanes, the correction stage or
+the blend. A fix that uses a spare flop must repeat the scan check and hold
+at FF in shift mode, since joining it to a chain adds a scan-input hold path.
