@@ -237,3 +237,99 @@ neighbours: at 800 ps the front end, the DMA and depth unwrapping must deliver
 21 ps shorter, so a top that holds both grades in one slot must balance its
 tree to the grade it places. Figures of the grade are from R21. Its scan
 chains 0 to 6 hold 1,047 to 1,049 flops and chain 7 holds 113.
+
+Spare cells and changes in metal only (release 1.3)
+---------------------------------------------------
+
+Release 1.3 is release 1.2 with 1,516 spare cells in its base layers. Its
+function, pins (``doc/pin_map.csv``), outline, keep-out, supply straps, bump
+plan and port budgets are those of 1.2, so the top takes it in the same slot.
+``make spare-views`` writes its views into ``build/spare/views/``, with the
+Liberty models timed at 800 ps and the spares in the netlist.
+
+What differs for the top:
+
+======================================= ================== ==================
+Item                                    1.2                1.3
+======================================= ================== ==================
+``clk`` insertion delay, SS / FF        266 / 162 ps       open (F: 284 / 172 ps)
+``ring_clk`` insertion delay, SS / FF   108 / 64 ps        open (F: 108 / 63 ps)
+Power on the busy workload (TT)         151.1 mW           open (F: 151.5 mW)
+Static IR drop, VDD / VSS               0.89% / 0.91%      open (F: 1.11% / 0.92%)
+Least FF hold slack                     +15.2 ps           +14.3 ps
+======================================= ================== ==================
+
+Figures of 1.3 are from sign-off runs of layout G (R24) and, where marked, of layout F, since R27 had not finished. The spares are placed in islands over the
+standard-cell area, denser where changes are likely (*Scatter-correction
+engine: specification*, Spare cells):
+
+=================== ===============================================================
+Island names        Where
+=================== ===============================================================
+``gCC_RR``          grid of 25 um tiles, column CC and row RR from the core's lower
+                    left corner
+``regs``            register file
+``frame0`` to ...   clusters of 150 registers in the frame control (``frame``),
+                    correction stage (``correct``), blend and sequencer
+``lane0`` to ...    each lane
+``ring``, ``rNN``   ring node, with flops on ``ring_clk``
+``test``            beside the scan and test pins
+``cNN``             registers of ``clk`` beyond the grid's reach
+=================== ===============================================================
+
+Every spare is named ``spare_<island>_<kind>_<index>``:
+
+=========== =================== ===============================================
+Kind        Cell                Note
+=========== =================== ===============================================
+flop        SDFHx1 (RVT)        on a leaf of the ungated ``clk`` tree, or on its
+                                island's ``clock_spare_buffer_N`` on such a leaf
+                                (33 to 57 ps later at SS); D, SI and SE tied
+                                low, QN open, no reset, not on a chain
+ringflop    SDFHx1 (RVT)        the same on ``ring_clk``
+nand2, nor2 NAND2x1, NOR2x1     LVT, like every gate below
+ao21, oa21  AO21x1, OA21x2
+ao22        AO22x1
+inv         INVx1
+buf2, buf4  BUFx2, BUFx4f
+delay1, 2   HB1xp67, HB2xp67    hold repair
+tie         TIELOx1             drives ``spare_<island>_tie_net_<n>``, at most
+                                36 spare inputs
+=========== =================== ===============================================
+
+Every spare input is on a tie net and every output is open. Spares other than
+flops, and the tie nets, are fixed and marked dont_touch; the flops are fixed.
+A spare is free while all its inputs are still on a tie net.
+
+A change in metal only is made on the routed database of release 1.3 with
+``make metal-eco METAL_EDITS=FILE``, which runs ``flow/metal_eco.tcl`` into
+``build/metal``. The edit list takes spares by name (``take_spare``, which
+clears the spare's mark) and rewires pins (``connect_pin``, ``disconnect_pin``);
+it adds no cell. The stage routes again only the nets that the edits touched,
+with the signal layers of the block, and stops if any cell was added, removed,
+resized or moved, or if the router leaves a violation. ``make metal-final``,
+``metal-gds`` and ``metal-reports`` then follow as for any layout. The logic
+of the fix is synthesized from the new RTL and mapped by hand or by script
+onto spares within reach (30 um) of the logic it joins, as release 1.1 mapped
+its cones onto new cells.
+
+Such a change may alter M1 (only where a new V1 via lands on a pin), V1 to
+V6 and M2 to M7. The base layers, V7, M8, V8 and M9 stay as they are. The
+sign-off configuration of the fix is that of release 1.3 with the fix's build
+folder, its resynthesized netlist as ``files.synth`` and this table:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/spare/6_final.def"
+   keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V7", "M8", "V8", "M9"]
+   reason = "a change in metal only on the routed database of release 1.3"
+
+``clock_tree`` stays in the list because the spare flops already hang on the
+tree. A fix that uses a spare flop must also run the scan check and hold at
+FF in shift mode again, since adding it to a chain makes a new scan-input
+hold path, and a fix that adds a crossing into ``ring_clk`` spares needs a
+crossing entry of its own. A trial of the stage on R24's layout E, with a
+rewiring that changes no function (``tests/metal_eco_rewire.tcl``),
+is in R26.

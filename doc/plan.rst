@@ -685,12 +685,12 @@ product and coefficient buses and three of the frame's source-slice buses,
 which miss one to five cells (R24).
 
 With the grade's placement this gives 39 grid islands, 39 unit islands, 6
-cover and 3 ring cover islands: 1,516 cells of 48,394 placed (3.1%) and
+cover and 3 ring cover islands: 1,516 cells of 49,043 placed (3.1%) and
 173 um2, 2.5% of the standard-cell area, which raises the utilization from
-55.3% to 55.6% (R24 layout E). Blocks commonly carry 1 to 3%. The count sits
-at the top of that range because we want a 32-bit change to find its gates
-in every control bus, but the area stays low, since most spares are
-two-input and AO-type gates.
+55.3% to 55.7% with the island clock buffers (R24 G, R27). Blocks commonly
+carry 1 to 3%. The count sits at the top of that range because we want a
+32-bit change to find its gates in every control bus, but the area stays
+low, since most spares are two-input and AO-type gates.
 
 Flops, ties and names
 ~~~~~~~~~~~~~~~~~~~~~

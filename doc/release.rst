@@ -3,14 +3,16 @@ Releases
 
 The scatter-correction engine ``sce`` goes to chip integration as one flat
 ASAP7 block of 272.70 x 218.16 um, with ``LANES`` = 8 and 17 SRAM macros, in
-two speed grades: 1.152 GHz (releases 1.0 and 1.1) and 1.25 GHz (release
-1.2), in the same outline and pins. Each release is named by the commit of its design and flow; the
+two speed grades: 1.152 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases
+1.2 and 1.3), in the same outline and pins. Each release is named by the commit of its design and flow; the
 repository carries no tags. Later commits on ``main`` add only run records
 and documents unless a release below says otherwise.
 
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
+1.3          ``db45939``  the 1.25 GHz grade with 1,516 spare cells in its
+                          base layers, for later changes in metal only
 1.2          ``67adfcc``  the 1.25 GHz grade: the 1.1 function built anew at
                           800 ps, same outline, keep-out and pins
 1.1          ``d4bab30``  1.0 with ``SAT_COUNT`` (0x000C), made by an ECO on
@@ -27,6 +29,71 @@ stage rules. ``make eco-own-checks`` on the R17 layout then gave the same
 results, without those warnings. The probe of hand-made mutants of the count
 (``tests/count_mutants.sh``) also came after ``d4bab30``; it reads the same
 patched sources and changes no build.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare cells: the same RTL and bench (the 1.1
+patches), design file, constraints, locked targets and stage scripts, and one
+more stage after detailed placement that puts 1,516 spare cells into the
+placed grade (*Scatter-correction engine: specification*, Spare cells). The
+grade's clock tree step hangs the spare flops on the nearest leaves of the
+tree once it is built; with no spare in the design it does nothing, so the
+grade's layout keeps its DEF. Releases 1.0, 1.1 and 1.2 are unchanged and
+rebuild bit for bit.
+
+Seven trial layouts (R24) settled the plan after its review (SP-1 to SP-15
+in the design review): islands in clusters for the spread units, the flops'
+clocks, every kind of the grid mix within reach of every register, the spare
+stage after detailed placement, where it moves placed cells by 5.5 um at
+most and leaves the clock tree to the grade's placement, and spare flops on
+leaves that clock registers, or on island buffers on such leaves.
+
+================ ================================================================
+Run              Result
+================ ================================================================
+R27              at ``db45939``, from a fresh clone and an empty build folder:
+                 ``make signoff`` rebuilt 1.0, 1.1 and 1.2 bit for bit and built
+                 1.3 from synthesis to GDS (layout G), and every own check
+                 passed on all four (the spare check on 1.3); its four
+                 sign-off runs were still in DRC and mutants when this was
+                 written; ``make views`` wrote the views of 1.1, 1.2 and 1.3
+                 with the pin map unchanged; the release run on 1.3 was
+                 stopped unfinished to give the four runs the machine
+R26              a change in metal only tried on the 1.3 layout with a rewiring
+                 that changes no function: the frozen table held
+R25              ``make signoff`` at ``4a9ce00``, stopped after 1.0 and 1.1
+                 passed, when 1.3's layout E failed the clock slew
+R24              the spare layouts A to G
+================ ================================================================
+
+================================ ================ ========================
+Figure (sign-off)                1.2 (R21, R22)   1.3 (R24 G, R27)
+================================ ================ ========================
+Setup slack at SS / TT / FF      +20.8 / +131.2   +10.2 / +143.5 / +191.6 ps (R24 G)
+                                 / +183.3 ps
+Hold slack at SS / FF            +35.9 / +15.2 ps +51.2 / +14.3 ps (R24 G)
+Shift setup at SS                +542.5 ps        +510.6 ps (R24 G)
+Port skew                        13.1 ps          open
+``clk`` insertion, SS / FF       266 / 162 ps     open
+Synthesized cells                33,687           33,687
+Placed cells                     47,130           49,043 (1,516 spares), own check
+Utilization                      55.3%            55.7%, own check
+Wire length                      554,552 um       open
+Power on the busy workload       151.1 mW         open (F: 151.5 mW)
+Static IR drop, worst rail       0.91%            open (F: 1.11%)
+================================ ================ ========================
+
+Synthesized cells are sign-off's count of the standard cells in the
+synthesized netlist (``synth_cells``). The synthesis report, and our size
+check that reads it, count the 17 macros as well, so they give 33,704 for
+both grades (R20, R22). What the spares cost against 1.2 is given by layout F until R27 ends: 151.5 mW (+0.4 mW), IR drop 1.11% on VDD (+0.22 points), utilization +0.4 points; layout G keeps setup +10.2 ps against 1.2's +20.8 ps and hold +14.3 ps against +15.2 ps.
+
+``make views`` writes the views of 1.3 into ``build/spare/views/``, with the
+spares in the netlist. The metal-only stage (``flow/metal_eco.tcl``, ``make
+metal-eco``) and its trial configuration (``signoff/sce_metal_trial.toml``)
+are part of ``db45939``; later commits add run records and documents only. *Scatter-correction engine: integration notes* (Spare cells
+and changes in metal only) says how a change in metal only is made.
 
 Release 1.2
 -----------

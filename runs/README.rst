@@ -39,11 +39,20 @@ R22   1.0, 1.1, 1.2        44,497;        +30.7;     0          +5.8;     0     
       sign-off, release    45,057;        +31.5;                +6.0;              0;    31,854;
       1.2 (PASS), views    47,130         +20.8                 +15.2              0     32,019
 R23   IR, vectorless       n/a            n/a        n/a        n/a       n/a      n/a   n/a          r23_ir_vectorless.rst
+R24   1.3 layouts A to G   49,043 (G)     +10.2      0          +14.3     0        0     n/a          r24_spare_layouts.rst
+R25   make signoff,        44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r25_make_signoff_stopped.rst
+      stopped (1.0, 1.1    45,057         +31.5                 +6.0               0     31,854
+      PASS)
+R26   metal-only trial     49,043         n/a        n/a        n/a       n/a      n/a   n/a          r26_metal_trial.rst
+R27   make signoff at      44,497;        n/a        n/a        n/a       0        n/a   n/a          r27_make_signoff_1_3.rst
+      db45939, own checks  45,057;
+      (sign-off running)   47,130; 49,043
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
 database of R14; R17 signed off both releases in one ``make signoff``. From
-R19 on, runs are of the 1.25 GHz grade (release 1.2) at an 800 ps period;
+R19 on, runs are of the 1.25 GHz grade (release 1.2, and from R24 release 1.3
+with spare cells) at an 800 ps period;
 R20's setup and hold are sign-off's timing alone, for layouts A and C.
 Cells count every instance but the macros, fill, taps and decaps, and area
 counts the cells and the 25,434 um2 of macros. Overflow is the global
