@@ -252,14 +252,14 @@ What differs for the top:
 ======================================= ================== ==================
 Item                                    1.2                1.3
 ======================================= ================== ==================
-``clk`` insertion delay, SS / FF        266 / 162 ps       open (F: 284 / 172 ps)
-``ring_clk`` insertion delay, SS / FF   108 / 64 ps        open (F: 108 / 63 ps)
-Power on the busy workload (TT)         151.1 mW           open (F: 151.5 mW)
-Static IR drop, VDD / VSS               0.89% / 0.91%      open (F: 1.11% / 0.92%)
+``clk`` insertion delay, SS / FF        266 / 162 ps       284 / 172 ps
+``ring_clk`` insertion delay, SS / FF   108 / 64 ps        110 / 64 ps
+Power on the busy workload (TT)         151.1 mW           151.5 mW
+Static IR drop, VDD / VSS               0.89% / 0.91%      1.08% / 0.92%
 Least FF hold slack                     +15.2 ps           +14.3 ps
 ======================================= ================== ==================
 
-Figures of 1.3 are from sign-off runs of layout G (R24) and, where marked, of layout F, since R27 had not finished. The spares are placed in islands over the
+Figures of 1.3 are from R27. The spares are placed in islands over the
 standard-cell area, denser where changes are likely (*Scatter-correction
 engine: specification*, Spare cells):
 

@@ -54,12 +54,11 @@ Run              Result
 ================ ================================================================
 R27              at ``db45939``, from a fresh clone and an empty build folder:
                  ``make signoff`` rebuilt 1.0, 1.1 and 1.2 bit for bit and built
-                 1.3 from synthesis to GDS (layout G), and every own check
-                 passed on all four (the spare check on 1.3); its four
-                 sign-off runs were still in DRC and mutants when this was
-                 written; ``make views`` wrote the views of 1.1, 1.2 and 1.3
-                 with the pin map unchanged; the release run on 1.3 was
-                 stopped unfinished to give the four runs the machine
+                 1.3 from synthesis to GDS (layout G), SIGNOFF PASS on all four
+                 and every own check passed (the spare check on 1.3);
+                 ``make views`` wrote the views of 1.1, 1.2 and 1.3 with the
+                 pin map unchanged; the release run on 1.3 was stopped
+                 unfinished to give the four runs the machine
 R26              a change in metal only tried on the 1.3 layout with a rewiring
                  that changes no function: the frozen table held
 R25              ``make signoff`` at ``4a9ce00``, stopped after 1.0 and 1.1
@@ -68,26 +67,26 @@ R24              the spare layouts A to G
 ================ ================================================================
 
 ================================ ================ ========================
-Figure (sign-off)                1.2 (R21, R22)   1.3 (R24 G, R27)
+Figure (sign-off)                1.2 (R21, R22)   1.3 (R27)
 ================================ ================ ========================
-Setup slack at SS / TT / FF      +20.8 / +131.2   +10.2 / +143.5 / +191.6 ps (R24 G)
+Setup slack at SS / TT / FF      +20.8 / +131.2   +10.2 / +143.5 / +191.6 ps
                                  / +183.3 ps
-Hold slack at SS / FF            +35.9 / +15.2 ps +51.2 / +14.3 ps (R24 G)
-Shift setup at SS                +542.5 ps        +510.6 ps (R24 G)
-Port skew                        13.1 ps          open
-``clk`` insertion, SS / FF       266 / 162 ps     open
+Hold slack at SS / FF            +35.9 / +15.2 ps +51.2 / +14.3 ps
+Shift setup at SS                +542.5 ps        +510.6 ps
+Port skew                        13.1 ps          13.0 ps
+``clk`` insertion, SS / FF       266 / 162 ps     284 / 172 ps
 Synthesized cells                33,687           33,687
-Placed cells                     47,130           49,043 (1,516 spares), own check
-Utilization                      55.3%            55.7%, own check
-Wire length                      554,552 um       open
-Power on the busy workload       151.1 mW         open (F: 151.5 mW)
-Static IR drop, worst rail       0.91%            open (F: 1.11%)
+Placed cells                     47,130           49,043 (1,516 spares)
+Utilization                      55.3%            55.7%
+Wire length                      554,552 um       553,199 um
+Power on the busy workload       151.1 mW         151.5 mW
+Static IR drop, worst rail       0.91%            1.08%
 ================================ ================ ========================
 
 Synthesized cells are sign-off's count of the standard cells in the
 synthesized netlist (``synth_cells``). The synthesis report, and our size
 check that reads it, count the 17 macros as well, so they give 33,704 for
-both grades (R20, R22). What the spares cost against 1.2 is given by layout F until R27 ends: 151.5 mW (+0.4 mW), IR drop 1.11% on VDD (+0.22 points), utilization +0.4 points; layout G keeps setup +10.2 ps against 1.2's +20.8 ps and hold +14.3 ps against +15.2 ps.
+both grades (R20, R22). What the spares cost against 1.2 is -10.6 ps of setup at SS (+10.2 against +20.8), -0.9 ps of hold at FF, +0.4 points of utilization, -0.2% of wire length, +0.4 mW (0.32 mW of it in the clock), +18 ps of clock insertion at SS, and +0.19 points of IR drop on VDD (1.08% against 0.89%).
 
 ``make views`` writes the views of 1.3 into ``build/spare/views/``, with the
 spares in the netlist. The metal-only stage (``flow/metal_eco.tcl``, ``make

@@ -20,9 +20,26 @@ with the committed ``runs/signoff.csv``: the rows of 1.0, 1.1 and 1.2 as
 recorded in R22, and those of 1.3 from the ``--record`` run of layout F
 (R24), which G's figures must match within the record's 2%.
 
-The layouts and the own checks ended at about 19:24 and 20:18; the four
-sign-off runs were still in their DRC and mutant checks at 20:49, when this
-record was written, so their verdicts are not given here.
+It exited 0 after 7,222 s (two hours; the layouts took about 13 minutes,
+the sign-off runs side by side the rest, slowed by a trial release run
+beside them). Its summary lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   Own checks passed   (each of the four levels)
+
+Each record check passed against the committed rows (for 1.3, those of
+layout F). Release 1.3's figures (``build/signoff/sce_spare/report.json``):
+setup at SS / TT / FF +10.2 / +143.5 / +191.6 ps, hold at SS / FF +51.2 /
++14.3 ps, shift setup +510.6 ps, port skew 13.0 ps, ``clk`` insertion 284 ps
+at SS and 172 ps at FF, 151.5 mW (5.22 mW in the clock) and IR drop 1.08% on
+VDD and 0.92% on VSS, 49,043 placed cells and 55.7% utilization, coverage
+99.6% of lines, 28 of 30 and 19 of 20 mutants, DRC 0 judged markers and LVS
+clean.
 
 The four DEFs:
 
@@ -64,8 +81,8 @@ Release bars
 
 ``signoff run signoff/sce_spare.toml --release`` was started beside the
 four runs and stopped after 37 minutes, before its DRC, mutant and record
-checks, so that the four runs could finish; the release bars of 1.3 are not
-judged in this record.
+checks, so that the four runs could finish; the release bars of 1.3 were
+not judged.
 
 Views
 -----
@@ -80,7 +97,8 @@ Not done
 --------
 
 The make signoff ran without ``--record``; the 1.3 rows of the record are
-those of layout F's run, which G's figures matched within 2%. No functional
+those of layout F's run, which G's figures matched within 2%, and they were
+not renewed from G. The release bars were not run to the end. No functional
 change in metal was made (R26 tried only a rewiring). The four sign-off runs
 side by side came close to the machine's 47 GB (2 GB free at the worst),
 and a sign-off routing check of the metal trial that ran beside them was

@@ -12,25 +12,21 @@ grades of the same outline and pins: 1.152 GHz and 1.25 GHz.
 
 ![Routed layout of release 1.3, the 1.25 GHz grade with spare cells](doc/layout_spare.png)
 
-**Status: release 1.3 built, own checks passed, its full sign-off still
-running at this record.** Release 1.3 (commit `db45939`) is the 1.25 GHz
-grade of release 1.2 with 1,516 spare cells in its base layers, so that a
-later fix can be made in the metal layers alone, with a stage for such a
-change that was tried on its layout (R26). Release 1.2 (commit `67adfcc`) is
-the 1.25 GHz grade: the function of release 1.1 built anew for an 800 ps core
-clock, in the outline, keep-out and pins of 1.0 and 1.1. Release 1.1 (commit
-`d4bab30`) is release 1.0 (commit `43ecd45`) with one more read-only
-register, `SAT_COUNT` at 0x000C, made as a functional ECO on the routed 1.0
-database (R16). `make signoff` at `db45939` (R27) rebuilt 1.0, the 1.1 ECO
-and the grade from an empty build folder bit for bit, built 1.3 from
-synthesis to GDS (layout G of R24), and passed every own check on all four
-layouts; its four sign-off runs had not finished their DRC and mutant checks
-when this record was written, so no SIGNOFF PASS of R27 is claimed here. The
-same 1.3 layout passed sign-off's timing and electrical checks (R24 G), the
-previous layout F passed the whole sign-off (R24), and 1.0, 1.1 and 1.2 are
-the layouts that R22 signed off. The pending list is empty. The release note
-is `doc/release.rst`, and the project's tools are listed in
-`tools/README.rst`.
+**Status: release 1.3, SIGNOFF PASS.** Release 1.3 (commit `db45939`) is
+the 1.25 GHz grade of release 1.2 with 1,516 spare cells in its base layers,
+so that a later fix can be made in the metal layers alone, with a stage for
+such a change that was tried on its layout (R26). Release 1.2 (commit
+`67adfcc`) is the 1.25 GHz grade: the function of release 1.1 built anew for
+an 800 ps core clock, in the outline, keep-out and pins of 1.0 and 1.1.
+Release 1.1 (commit `d4bab30`) is release 1.0 (commit `43ecd45`) with one
+more read-only register, `SAT_COUNT` at 0x000C, made as a functional ECO on
+the routed 1.0 database (R16). `make signoff` at `db45939` rebuilt 1.0, the
+1.1 ECO and the grade from an empty build folder bit for bit, built 1.3 from
+synthesis to GDS, and gave SIGNOFF PASS and passed every own check on all
+four layouts (R27); `make views` wrote the views with the pin map unchanged.
+The release bars of 1.3 (`--release`) were not run to the end. The pending
+list is empty. The release note is `doc/release.rst`, and the project's tools
+are listed in `tools/README.rst`.
 
 ## Targets
 
@@ -39,9 +35,8 @@ runs table under `runs/`; release 1.0's are given where they differ, from
 R14 (R17, R21, R22 and R27 repeated both). Release 1.2's come from R21, at
 commit `d8841a0`, and R22 and R27 repeated every one; where its target
 differs from the specification's, the target is given with the figure.
-Release 1.3's come from sign-off's timing run on its layout (R24 G) and
-from R27's own checks, at commit `db45939`, and its targets are those of 1.2;
-figures that only the unfinished full run gives are marked as open. The
+Release 1.3's come from R27, at commit `db45939`, and its targets are those
+of 1.2. The
 SRAMs have typical-only timing views (derated 10%) and no power model beyond
 the specified estimates, so timing, power and IR figures that involve them
 are estimates.
@@ -51,16 +46,16 @@ are estimates.
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps (800 ps in 1.2 and 1.3) | slack +31.5 ps (TT +157.1, FF +208.3) | +30.7 ps (TT +156.0) | 800 ps: slack +20.8 ps (TT +131.2, FF +183.3) | 800 ps: slack +10.2 ps (TT +143.5, FF +191.6) | R17, R14, R21, R27 |
 | Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +18.4, FF +5.8 | SS +35.9 ps, FF +15.2 ps | SS +51.2 ps, FF +14.3 ps | R17, R14, R21, R27 |
 | Ring clock and scan shift | 10 ns | shift setup +616.3 ps at SS, hold +6.0 ps at FF | +627.2, +5.8 | shift setup +542.5 ps at SS, hold +15.2 ps at FF | shift setup +510.6 ps at SS, hold +14.3 ps at FF | R17, R14, R21, R27 |
-| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 26.9 ps | 21.6 ps | 281 / 400 / 320 ps / 4.0 ns: met, port skew 13.1 ps | as 1.2 (full sign-off run open) | R17, R14, R21, R27 |
+| Port budgets west / north / east / ring | 304 / 434 / 347 ps / 4.0 ns | met (sign-off `sdc`, `slack`), port skew 26.9 ps | 21.6 ps | 281 / 400 / 320 ps / 4.0 ns: met, port skew 13.1 ps | as 1.2: met, port skew 13.0 ps | R17, R14, R21, R27 |
 | Throughput, cycles between pair results | 4,800 | 4,800 |  | 4,800 | 4,800 | bench `workload`, R17, R21, R27 |
 | Cycles per complex frame | at most 11,525,000 | 11,521,002 |  | 11,520,950 (9.22 ms at 800 ps) | 11,520,950 (9.22 ms at 800 ps) | full-frame run, R17, R21, R27 |
 | Coefficient fetch, ring index to lane operand | at most 4 cycles, every bank | 4 edges for all 8 banks and 8 lanes |  | 4 edges for all 8 banks and 8 lanes | 4 edges for all 8 banks and 8 lanes | own check `fetch`, R17, R21, R27 |
 | Outline | 1.25:1 at 52% starting utilization | 272.70 x 218.16 um, 55.0% routed | 54.9% | same outline, 55.3% routed | same outline, 55.7% routed | R17, R21, R27 |
 | TSV keep-out | 6% of the outline, centred, centre at a third of the height | 66.7 x 53.4 um, no cells, no M1-M5 wire |  | the same keep-out, no cells, no M1-M5 wire | the same keep-out, no cells, no M1-M5 wire | own check `layout`, R17, R21, R27 |
 | Routing layers | M1-M7 signals, M8-M9 power | as specified, 0 router violations |  | as specified, 0 router violations | as specified, 0 router violations | R17, R21, R27 |
-| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW) | same drop at 138.8 mW | VDD 0.89%, VSS 0.91% at 151.1 mW (macros at 1250/1152) | open (layout F: VDD 1.11%, VSS 0.92% at 151.5 mW) | R17, R14, R21, R27 |
+| Static IR drop, per rail | at most 3% | VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW) | same drop at 138.8 mW | VDD 0.89%, VSS 0.91% at 151.1 mW (macros at 1250/1152) | VDD 1.08%, VSS 0.92% at 151.5 mW | R17, R14, R21, R27 |
 | SLVT share | at most 32% of cells | 11.0% | 10.8% | 10.3% | 8.6% | own check `vt`, R17, R21, R27 |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in six draws, LVS clean | 0 judged markers in the sampled windows, LVS clean | open in R27 (layout F: 0 judged markers, LVS clean) | R17, R12, R21, R24 |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in six draws, LVS clean | 0 judged markers in the sampled windows, LVS clean | 0 judged markers in the sampled windows, LVS clean | R17, R12, R21, R27 |
 | Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 33,188 in the patched netlist, 45,057 placed | 32,664 synthesized, 44,497 placed | 33,687 synthesized, 47,130 placed | 33,687 synthesized, 49,043 placed (1,516 spares) | R01, R17, R21, R27 |
 | `SAT_COUNT` (release 1.1) | per interface, Registers | ten bench runs pass against the model, twelve hand-made mutants caught | absent (0x000C answers BAD_ADDRESS) | as 1.1: ten bench runs pass at 0.8 ns | as 1.1 (same RTL and bench) | R17, R21, test plan |
 | ECO (release 1.1) | no 1.0 cell moved, ports, pins, outline and clock tree kept | 0 moved, 842 added (743 by the synthesis difference), 282 swept, 2,030 nets rerouted |  | n/a, built anew; pins as `doc/pin_map.csv` | 1,516 spare cells; a metal-only trial kept the frozen table | R16, R17, R21, R26 |
@@ -68,8 +63,8 @@ are estimates.
 
 ## What is closed and what is open
 
-Closed, for releases 1.0 to 1.2: function against the reference model (1.0:
-nine bench runs; 1.1 and 1.2: ten, with the saturation count; coverage 99.6%
+Closed, for all four releases: function against the reference model (1.0:
+nine bench runs; 1.1, 1.2 and 1.3: ten, with the saturation count; coverage 99.6%
 of lines and 99.0% of branches, 28 of 30 and 19 of 20 mutants caught,
 gate-level runs on every netlist), timing in both modes at every corner,
 power and IR drop on a busy engine, layout rules in the sampled windows, LVS,
@@ -82,12 +77,10 @@ also: the class table of the gap on the 1.1 layout (R19), the review of the
 grade's plan (FG-1 to FG-13 in the design review, each with its run), and
 the pin map of its views equal to that of 1.0 and 1.1. For release 1.3: the
 spare plan and its review (SP-1 to SP-15, each serious row covered by a run
-or check), every own check with the spare check on the routed layout (R27),
-sign-off timing and electrical checks on its layout and the whole sign-off
-on the previous layout F (R24), the pin map of its views, and a trial of the
-metal-only stage whose frozen table held (R26). Open for 1.3: the verdicts
-of R27's four sign-off runs, which were still running, and the release
-bars.
+or check), the whole sign-off and every own check with the spare check on
+the routed layout (R27), the pin map of its views, and a trial of the
+metal-only stage whose frozen table held (R26). Open for 1.3: the release
+bars, which were not run to the end.
 
 Open, and listed so that nobody mistakes them for checks that passed:
 
