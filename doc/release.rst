@@ -57,8 +57,8 @@ R27              at ``db45939``, from a fresh clone and an empty build folder:
                  1.3 from synthesis to GDS (layout G), SIGNOFF PASS on all four
                  and every own check passed (the spare check on 1.3);
                  ``make views`` wrote the views of 1.1, 1.2 and 1.3 with the
-                 pin map unchanged; the release run on 1.3 was stopped
-                 unfinished to give the four runs the machine
+                 pin map unchanged; ``signoff run signoff/sce_spare.toml
+                 --release`` on that build passed with nothing open
 R26              a change in metal only tried on the 1.3 layout with a rewiring
                  that changes no function: the frozen table held
 R25              ``make signoff`` at ``4a9ce00``, stopped after 1.0 and 1.1

@@ -46,8 +46,8 @@ R25   make signoff,        44,497;        +30.7;     0          +5.8;     0     
 R26   metal-only trial     49,043         n/a        n/a        n/a       n/a      n/a   n/a          r26_metal_trial.rst
 R27   1.0, 1.1, 1.2, 1.3   44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r27_make_signoff_1_3.rst
       sign-off (PASS,      45,057;        +31.5;                +6.0;              0;    31,854;
-      all), views          47,130;        +20.8;                +15.2;             0;    32,019;
-                           49,043         +10.2                 +14.3              0     32,232
+      all), release 1.3,   47,130;        +20.8;                +15.2;             0;    32,019;
+      views                49,043         +10.2                 +14.3              0     32,232
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 R16 to R18 are release 1.1, the saturation count made as an ECO on the routed

@@ -1,5 +1,5 @@
-R27: release 1.3 at db45939, make signoff and views
-===================================================
+R27: release 1.3 at db45939, make signoff, release bars and views
+=================================================================
 
 From a fresh clone of ``db45939``, beside the project's locked limits
 (``signoff lock``: LOCK PASS) and with ``build/`` linked to an empty folder,
@@ -79,10 +79,16 @@ the 17 macros (sign-off's ``synth_cells``, 33,687, does not).
 Release bars
 ------------
 
-``signoff run signoff/sce_spare.toml --release`` was started beside the
-four runs and stopped after 37 minutes, before its DRC, mutant and record
-checks, so that the four runs could finish; the release bars of 1.3 were
-not judged.
+``signoff run signoff/sce_spare.toml --release`` was first started beside
+the four runs and stopped after 37 minutes, so that they could finish. Run
+again alone on R27's build once ``make signoff`` had ended, with nothing in
+``signoff/pending``, it exited 0 after 1,540 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1471 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sce_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Views
 -----
@@ -98,7 +104,7 @@ Not done
 
 The make signoff ran without ``--record``; the 1.3 rows of the record are
 those of layout F's run, which G's figures matched within 2%, and they were
-not renewed from G. The release bars were not run to the end. No functional
+not renewed from G. No functional
 change in metal was made (R26 tried only a rewiring). The four sign-off runs
 side by side came close to the machine's 47 GB (2 GB free at the worst),
 and a sign-off routing check of the metal trial that ran beside them was
