@@ -117,7 +117,7 @@ answers an access to 0x000C with BAD_ADDRESS.
 ======= ============ ====== ==================================================
 Address Name         Access Fields
 ======= ============ ====== ==================================================
-0x0000  ID           RO     0x5CE0_0000 + LANES
+0x0000  ID           RO     31..16 0x5CE0, 15..8 REVISION, 7..0 LANES
 0x0001  CTRL         RW     0 ENABLE, 1 BYPASS, 2 NORTH_EN
 0x0002  WALK_START   RW     8..0 first estimate word of the walk, 0..479
 0x0003  STATUS       RO     see below
@@ -158,6 +158,8 @@ Bits  Field
 == ================ ========================================================
 Op Name             Granted when
 == ================ ========================================================
+0  CLEAR_COUNTS     always, from release 1.4 on; ``DROP_COUNT`` and
+                    ``ERROR_COUNT`` become 0. Bit 4 has no effect on it
 1  SKIP             the next north frame has started on the west side, no
                     transfer of it has been taken, and its estimate, if it
                     has one, is complete; the estimate is freed and the
@@ -168,7 +170,8 @@ Op Name             Granted when
                     with the next west sequence number
 == ================ ========================================================
 
-Operation 0 is refused. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
+Releases 1.0 to 1.3 refuse operation 0 (REFUSED, no effect); release 1.4
+grants it as ``CLEAR_COUNTS``. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
 the engine's pair rate: read both twice, some pairs apart, and divide the
 stamp difference by the count difference.
 
@@ -205,10 +208,66 @@ within the next frame period.
 E+7 cancels the publication, and the next frame counts from 0. A ring reset
 alone leaves ``SAT_COUNT`` and the count in progress as they are. A granted
 ``SKIP`` takes no transfer and publishes nothing, so ``SAT_COUNT`` keeps its
-count until the next frame with transfers publishes. ``ID`` is the same in
-both releases: software finds release 1.1 by a ``REG_READ`` of 0x000C with
-the core out of reset, which is answered OK by 1.1 and BAD_ADDRESS by 1.0.
+count until the next frame with transfers publishes.
 A write to 0x000C and any register address above it is a BAD_ADDRESS.
+
+Clearing the counts (release 1.4)
+---------------------------------
+
+``CLEAR_COUNTS`` (a ``COMMAND`` write with bits 1..0 at 0) clears
+``DROP_COUNT`` and ``ERROR_COUNT`` without a core reset; nothing else changes.
+The register file executes a ``COMMAND`` write two ``clk`` cycles after the
+one in which it takes the access from the ring crossing, as it does a read.
+Let C be the ``clk`` edge at the end of that cycle, the edge at which every
+``COMMAND`` operation takes effect. At edge C both counts become 0 together,
+so software never sees one count cleared and the other not; the response
+(OK) follows. Bit 4 and the bits above it have no effect on the operation.
+
+- A first-pass frame discarded, or found malformed, at edge C itself is not
+  counted: the clear wins, and the count is 0 after edge C. The same event at
+  edge C+1 or later counts 1 from the 0. A count takes an event one ``clk``
+  edge after the west port takes the transfer that causes it (the
+  ``west_sof`` of a discarded frame, or the transfer at which a frame is found
+  malformed), so the event that a clear at edge C loses comes from a transfer
+  taken at edge C-1.
+- A count held at 0xFFFF becomes 0 at edge C and counts again from there.
+- A read executed in any later access returns the events after edge C,
+  saturating as before. Ring accesses lie far more than one ``clk`` cycle
+  apart, so the next access reads 0 unless an event came between.
+- Two clears back to back are each answered OK; the second finds the counts
+  at 0, or at the events since the first, and clears them again.
+- A clear that arrives while the core is in reset is answered IN_RESET and
+  does nothing. A clear as the first access after the core reset ends is
+  answered OK, and the counts, which the reset left at 0, stay 0.
+- A core reset asserted while a clear is in flight is answered ABORTED; the
+  counts are 0 after the reset either way.
+- A ring reset asserted while a clear's request is in the ring crossing
+  gives no response. The register file either has taken the request, in which
+  case it executes the clear as above, or has not, in which case nothing
+  happens: both counts are cleared at the same edge C, or neither is.
+
+Releases and revision
+---------------------
+
+``ID`` bits 15..8 hold the revision: 1 in release 1.4, 0 in every earlier
+release. With ``LANES`` = 8, release 1.4 reads 0x5CE0_0108 and releases 1.0
+to 1.3 read 0x5CE0_0008.
+
+======= ============ ============= ============== ========================
+Release ``ID`` 15..8 ``SAT_COUNT`` Operation 0    Clock
+======= ============ ============= ============== ========================
+1.0     0            BAD_ADDRESS   REFUSED        1.152 GHz
+1.1     0            yes           REFUSED        1.152 GHz
+1.2     0            yes           REFUSED        1.25 GHz
+1.3     0            yes           REFUSED        1.25 GHz, spare cells
+1.4     1            yes           CLEAR_COUNTS   1.25 GHz
+======= ============ ============= ============== ========================
+
+Software tells the function apart with the core out of reset: a ``REG_READ``
+of ``ID`` with bits 15..8 at 1 is release 1.4. With 0 there, a ``REG_READ`` of
+0x000C is answered OK by releases 1.1 to 1.3 (one register map and one
+function) and BAD_ADDRESS by 1.0. The grade's clock is not visible in the
+registers.
 
 Access window
 -------------
@@ -294,6 +353,17 @@ north frame's first transfer is taken from the next frame on. While no north
                                       no frame starts there
 ``BYPASS`` set at the first transfer  the frame passes unchanged and
 of a frame with an estimate           publishes 0 at edge E+7
+``CLEAR_COUNTS`` (release 1.4) at the the clear wins: the event is not
+edge at which a first-pass frame is   counted and the count reads 0; an
+discarded or found malformed          event one edge later counts 1
+``CLEAR_COUNTS`` of a count held at   the count becomes 0 and counts again
+0xFFFF
+two ``CLEAR_COUNTS`` back to back     each is OK; each leaves both counts 0
+``CLEAR_COUNTS`` as the first access  OK; the counts stay 0
+after the core reset ends
+``ring_rst_n`` asserted while a       no response; both counts are cleared
+``CLEAR_COUNTS`` request is in the    at the same edge, or neither is
+ring crossing
 ===================================== ======================================
 
 Reset
