@@ -67,7 +67,9 @@ REG_CYCLE = 0x000A
 REG_FRAME_COUNT = 0x000B
 REG_SAT_COUNT = 0x000C
 ID_BASE = 0x5CE00000
-RELEASES = ('1.0', '1.1')
+RELEASES = ('1.0', '1.1', '1.2', '1.3', '1.4')
+# ID bits 15..8: 1 from release 1.4 on, 0 before
+REVISIONS = {'1.0': 0, '1.1': 0, '1.2': 0, '1.3': 0, '1.4': 1}
 
 # SAT_COUNT holds at most every sample of a frame, I and Q apart
 SAT_COUNT_BITS = 20
@@ -77,6 +79,7 @@ CTRL_ENABLE = 0x1
 CTRL_BYPASS = 0x2
 CTRL_NORTH_EN = 0x4
 
+OP_CLEAR_COUNTS = 0
 OP_SKIP = 1
 OP_COMMIT_SOURCE = 2
 OP_COMMIT_ESTIMATE = 3
@@ -832,7 +835,15 @@ class FrameFlow:
     ``release`` '1.1' adds SAT_COUNT: north_frame_end() takes the frame's
     pixels and publishes its count, which reads as None where a corrected
     frame's pixels or estimate are unknown. Release '1.0' answers 0x000C
-    with BAD_ADDRESS.
+    with BAD_ADDRESS. Releases '1.2' and '1.3' have the function of '1.1'.
+
+    ``release`` '1.4' reads REVISION 1 in ID bits 15..8 (0 before) and grants
+    COMMAND operation 0 as CLEAR_COUNTS (refused before), which sets
+    DROP_COUNT and ERROR_COUNT to 0 whatever bit 4 and the bits above it
+    hold. The clear takes effect at its edge C; a first-pass frame
+    discarded or found malformed at edge C itself is not counted, so call
+    that west_sof() or west_malformed() before command(0), and an event at
+    edge C + 1 or later after it.
 
     Memory contents are followed in ``memory``: west_frame_done() takes the
     binned grid, and engine_done() computes the estimate from the source
@@ -1109,10 +1120,20 @@ class FrameFlow:
         self.frames[sequence] = {'estimate': buffer}
         return 'OK'
 
+    def clear_counts(self):
+        """CLEAR_COUNTS command (release 1.4): 'OK', DROP_COUNT and ERROR_COUNT 0; 'REFUSED' before 1.4."""
+        if REVISIONS[self.release] < 1:
+            return 'REFUSED'
+        self.drops = 0
+        self.errors = 0
+        return 'OK'
+
     def command(self, value):
         """Write to COMMAND: 'OK' or 'REFUSED'."""
         operation = value & 0x3
         buffer = (value >> 4) & 1
+        if operation == OP_CLEAR_COUNTS:
+            return self.clear_counts()
         if operation == OP_SKIP:
             return self.skip()
         if operation == OP_COMMIT_SOURCE:
@@ -1120,6 +1141,10 @@ class FrameFlow:
         if operation == OP_COMMIT_ESTIMATE:
             return self.commit_estimate(buffer)
         return 'REFUSED'
+
+    def id_value(self):
+        """ID register value: 0x5CE0, REVISION, LANES."""
+        return ID_BASE | REVISIONS[self.release] << 8 | self.lanes
 
     def write_ctrl(self, value):
         """Write CTRL; ENABLE acts at the next west_sof, BYPASS at the next north frame."""
@@ -1157,7 +1182,7 @@ class FrameFlow:
     def reg_read(self, address):
         """REG_READ: (status code, value); value None where the model has no cycle timing."""
         values = {
-            REG_ID: ID_BASE + self.lanes,
+            REG_ID: self.id_value(),
             REG_CTRL: self.ctrl,
             REG_WALK_START: self.walk_start,
             REG_STATUS: self.status(),
