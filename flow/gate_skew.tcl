@@ -1,16 +1,11 @@
-# Clock arrival by clock gate, at both corners, on extracted parasitics (ps): the
-# registers behind each gate of the lanes and of the rest, and the tree's own
-# registers, with the mean latency of each group, so that the skew between the two
-# gates of a lane can be read at SS and at FF.
-#   FLOW_DB, FLOW_SDC, FLOW_CLOCK_TREE as for every stage
-#   FLOW_SPEF  parasitics of the database
-#   FLOW_OUT   the table
+# Clock arrival of the registers behind each clock gate, at SS and FF, on extracted parasitics (ps)
 
 source flow/setup.tcl
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_SPEF)
 }
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # The clock gate (or port) that a register's clock comes through, past buffers
 proc clock_source {iterm} {
@@ -30,13 +25,32 @@ proc clock_source {iterm} {
   return unknown
 }
 
+# Arrival of the clock's rising edge at a pin, midway between early and late
+proc rise_arrival {pin corner clock} {
+  set name [get_name $clock]
+  set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]
+      || ![string is double -strict $early] || ![string is double -strict $late]} {
+    return {}
+  }
+  expr {($early + $late) / 2 - $rise}
+}
+
+# Rising-edge registers of clk and the macros it clocks, less clock gates and dividers
+set clock [get_clocks clk]
+set sinks {}
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {1 ni [lmap output $outputs { sta::is_clock $output }]} { lappend sinks $pin }
+}
+
 set groups {}
-dict for {corner pins} [::clock_arrival::sinks clk] {
-  dict for {pin latency} $pins {
-    set name [get_full_name $pin]
-    regexp {^(.*)/([^/]+)$} $name -> inst_name term
-    set source [clock_source [[$block findInst $inst_name] findITerm $term]]
-    dict lappend groups $source $corner $latency
+foreach pin $sinks {
+  set source [clock_source [sta::sta_to_db_pin $pin]]
+  foreach corner {ss ff} {
+    set latency [rise_arrival $pin $corner $clock]
+    if {$latency ne ""} { dict lappend groups $source $corner $latency }
   }
 }
 
