@@ -221,7 +221,8 @@ one in which it takes the access from the ring crossing, as it does a read.
 Let C be the ``clk`` edge at the end of that cycle, the edge at which every
 ``COMMAND`` operation takes effect. At edge C both counts become 0 together,
 so software never sees one count cleared and the other not; the response
-(OK) follows. Bit 4 and the bits above it have no effect on the operation.
+(OK) follows. Bits 31..2 of the written value, bit 4 among them, have no
+effect on the operation.
 
 - A first-pass frame discarded, or found malformed, at edge C itself is not
   counted: the clear wins, and the count is 0 after edge C. The same event at
@@ -237,8 +238,11 @@ so software never sees one count cleared and the other not; the response
 - Two clears back to back are each answered OK; the second finds the counts
   at 0, or at the events since the first, and clears them again.
 - A clear that arrives while the core is in reset is answered IN_RESET and
-  does nothing. A clear as the first access after the core reset ends is
-  answered OK, and the counts, which the reset left at 0, stay 0.
+  does nothing. The ring node decides in the ``clk`` cycle in which its core
+  side first sees the request: IN_RESET if the core's synchronized reset is
+  still asserted in that cycle. A clear as the first access after the core
+  reset ends is answered OK, and the counts, which the reset left at 0, stay
+  0 (or become 0 again, after events that came before edge C).
 - A core reset asserted while a clear is in flight is answered ABORTED; the
   counts are 0 after the reset either way.
 - A ring reset asserted while a clear's request is in the ring crossing
