@@ -54,7 +54,7 @@
      wait (started);
 --- a/tb/sce_tb_clear.svh
 +++ b/tb/sce_tb_clear.svh
-@@ -0,0 +1,423 @@
+@@ -0,0 +1,491 @@
 +// CLEAR_COUNTS and REVISION (release 1.4): clears placed against west events at the clear's
 +// edge C, a count held at 0xFFFF, back-to-back clears, core and ring resets, and ID
 +
@@ -136,11 +136,11 @@
 +  if (kind == EVENT_MALFORMED) shadow_malformed();
 +endtask
 +
-+// A west event takes effect in the counts some clk edges after the port takes its pixel; the
-+// specification names the edge at which a frame is discarded or found malformed, not that
-+// delay, so the run measures it with reads: a read returns a count as held in the cycle in
-+// which it executes, so one that executes in the cycle ending with edge P returns the events
-+// of edges up to P - 1. An event counted at edge D is then "at edge D".
++// A count takes a west event one clk edge after the port takes the pixel that causes it, and
++// every clear is placed against events from that. The run measures the delay with reads and
++// fails on any other value. A read returns a count as held in the cycle in which it executes,
++// so one that executes in the cycle ending with edge P returns the events of edges up to P - 1.
++localparam int EVENT_EDGES = 1;
 +int event_edges [2] = '{-1, -1};
 +
 +// The event's last pixel (the west_sof, or the pixel with the stray west_eol) taken at port edge target
@@ -155,8 +155,8 @@
 +
 +// The event counted at clk edge target
 +task automatic west_event_at(int kind, longint target);
-+  if (event_edges[kind] < 0) fail("a west event was placed before its delay was measured");
-+  west_event_taken_at(kind, target - event_edges[kind]);
++  if (event_edges[kind] != EVENT_EDGES) fail("a west event was placed before its delay was checked");
++  west_event_taken_at(kind, target - EVENT_EDGES);
 +endtask
 +
 +// Reads placed against an event taken lag + 1 edges before the read's edge: the first lag at
@@ -183,7 +183,11 @@
 +      fail($sformatf("count %08h read against a %s frame, expected %08h or %08h", value, name, earlier, earlier + 1));
 +  end
 +  if (event_edges[kind] < 0) fail($sformatf("a %s frame is not counted within 4 edges of its pixel", name));
-+  note($sformatf("a %s frame counts %0d clk edges after the port takes its pixel", name, event_edges[kind]));
++  if (event_edges[kind] != EVENT_EDGES)
++    fail($sformatf("a %s frame counts %0d clk edges after the port takes its pixel, not %0d",
++                   name, event_edges[kind], EVENT_EDGES));
++  else
++    note($sformatf("a %s frame counts %0d clk edge after the port takes its pixel", name, event_edges[kind]));
 +endtask
 +
 +// One-pixel frames back to back, one west_sof in every clk cycle
@@ -299,6 +303,50 @@
 +  end
 +endtask
 +
++// A clear whose request reaches the core side in the cycle that ends with edge C - 2, around the
++// end of a core reset released lead edges before that. The node decides there, by the core's
++// synchronized reset, which west_ready shows: IN_RESET while west_ready is low, OK otherwise. A
++// one-pixel frame waits on the port through the reset, so that it is discarded in the first
++// cycle out of reset and counted before edge C: an OK clears it, IN_RESET leaves DROP_COUNT 1.
++task automatic clear_at_reset_end(int lead, output int granted, output longint ready_lag);
++  logic [7:0] status;
++  logic [7:0] expected;
++  logic [31:0] echo;
++  longint decision_edge;
++  string what;
++
++  @(posedge clk);
++  #(period_ns * 0.37);
++  rst_n = 1'b0;
++  streams_stop();
++  shadow_core_reset();
++  west_start(CLEAR_PATTERN, 1);
++  align_access();
++  decision_edge = placed_edge - 2;
++  fork
++    ring_access(CMD_REG_WRITE, REG_COMMAND, OP_CLEAR_COUNTS, status, echo);
++    begin
++      // Released at a falling clk edge, half a cycle from either rising edge
++      wait_edge(decision_edge - lead);
++      rst_n = 1'b1;
++    end
++  join
++  staging_forget();
++  west_wait_done();
++  if (west_last_edge != core_ready_edge)
++    fail($sformatf("the frame held through a core reset was taken at edge %0d, west_ready rose at %0d",
++                   west_last_edge, core_ready_edge));
++  shadow_sof();
++
++  what = $sformatf("clear seen by the core side in the cycle ending with edge %0d, west_ready high from edge %0d",
++                   decision_edge, core_ready_edge);
++  ready_lag = core_ready_edge - decision_edge;
++  expected = (ready_lag <= 0) ? ST_OK : ST_IN_RESET;
++  if (status != expected) fail($sformatf("%s: answered %0d, not %0d", what, status, expected));
++  granted = (status == ST_OK);
++  if (granted) shadow_clear();
++  expect_counts(what);
++endtask
 +
 +// 11: CLEAR_COUNTS (release 1.4)
 +task automatic test_clear_counts();
@@ -310,6 +358,8 @@
 +  longint first_edge;
 +  int cleared;
 +  int outcomes [2];
++  bit boundary_seen [2];
++  longint ready_lag;
 +
 +  // ID with REVISION 1, counts 0 after reset; the access latency, measured twice, and the delay
 +  // from a west pixel to its count. The measures leave both counts above 0, and a first clear
@@ -321,8 +371,6 @@
 +  measure_event_edges(EVENT_SOF);
 +  set_ctrl(ENABLE);
 +  measure_event_edges(EVENT_MALFORMED);
-+  if (event_edges[EVENT_SOF] != event_edges[EVENT_MALFORMED])
-+    fail("a frame found malformed and one discarded count after different delays");
 +  set_ctrl(0);
 +  expect_counts("counts after the delay measures");
 +  clear_counts(32'(OP_CLEAR_COUNTS), "counts after a first clear");
@@ -458,7 +506,9 @@
 +  if (status != ST_ABORTED) fail($sformatf("CLEAR_COUNTS cut by a core reset answered %0d", status));
 +  expect_counts("counts after a clear cut by a core reset");
 +
-+  // A clear during a core reset is IN_RESET; a clear as the first access after it is OK
++  // A clear during a core reset is IN_RESET. A clear as the first access after it is OK and
++  // clears the frames discarded since (the reset clears ENABLE). A malformed frame would need
++  // ENABLE set, and so an access before the clear.
 +  make_counts();
 +  @(posedge clk);
 +  #(period_ns * 0.37);
@@ -473,9 +523,27 @@
 +  #(period_ns * 0.21);
 +  rst_n = 1'b1;
 +  staging_forget();
++  west_event(EVENT_SOF);
++  west_event(EVENT_SOF);
 +  clear_counts(32'(OP_CLEAR_COUNTS), "counts after a clear as the first access after a core reset");
 +  west_event(EVENT_SOF);
 +  expect_counts("counts after a discarded frame after the core reset");
++
++  // Clears that reach the core side a few cycles either side of the end of a core reset. Both
++  // answers must be seen, in the first cycle with west_ready high and in the last one before it.
++  outcomes = '{0, 0};
++  boundary_seen = '{0, 0};
++  for (int lead = 6; lead >= 0; lead--) begin
++    clear_at_reset_end(lead, cleared, ready_lag);
++    outcomes[cleared]++;
++    if (ready_lag == 0) boundary_seen[0] = 1;
++    if (ready_lag == 1) boundary_seen[1] = 1;
++  end
++  note($sformatf("clears at the end of a core reset: %0d OK, %0d IN_RESET", outcomes[1], outcomes[0]));
++  if (!boundary_seen[0] || !boundary_seen[1])
++    fail("no clear reached the core side in the first cycle out of a core reset, or in the last one in it");
++  west_event(EVENT_SOF);
++  expect_counts("counts after a discarded frame after the last core reset");
 +  reg_expect(REG_ID, id_value, "ID at the end");
 +endtask
 --- a/tb/sce_tb_stream.svh
