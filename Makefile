@@ -217,13 +217,14 @@ check-sources: $(BUILD)/power_sources.toml
 VIEW_BUILD ?= $(ECO)
 VIEW_DB = $(VIEW_BUILD)/6_final.odb
 VIEWS = $(VIEW_BUILD)/views
-# make views also writes the views of the 1.25 GHz grade and of release 1.3 into
-# build/fast/views and build/spare/views.
+# make views also writes the views of the 1.25 GHz grade and of releases 1.3 and 1.4
+# into build/fast/views, build/spare/views and build/metal/views.
 .PHONY: view-files
 views: view-files
 ifeq ($(VIEW_BUILD),$(ECO))
 	$(MAKE) fast-views
 	$(MAKE) spare-views
+	$(MAKE) metal-views
 endif
 view-files: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
 $(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
@@ -310,60 +311,81 @@ own-checks: check-floorplan
 endif
 
 # Sign-off: every stage from a clean build folder to GDS, then the sign-off runs and
-# the own checks. The layouts build in two lanes side by side, 1.0 and its ECO in
-# one and the two grades in the other, each layout at its pinned thread count, so a
-# lane's output comes out whole when it ends. The four sign-off runs then go side by
-# side, beside the own checks, which share their work folders and so run in turn.
-# Runs that write the record go one at a time, since each rewrites runs/signoff.csv.
-LEVELS := sce sce_eco sce_fast sce_spare
-# Jobs of each sign-off run
+# the own checks. The layouts build in two lanes, 1.0 and its ECO in one and the
+# grade, release 1.3 and the metal change on 1.3 in the other, each layout at its
+# pinned thread count, so that a lane's output comes out whole when it ends. A
+# layout's sign-off run starts as soon as its lane has built it, at most
+# SIGNOFF_PARALLEL of them at a time; the own checks follow the
+# lanes and run in turn, since they share their work folders. The record is written
+# under a file lock, so runs that write it can go side by side. The peak memory of
+# each run is sampled from outside into build/signoff/memory.txt.
+LEVELS := sce_metal sce_spare sce_fast sce_eco sce
+# Jobs of each sign-off run, and runs side by side
 SIGNOFF_JOBS ?= 3
-.PHONY: signoff-base signoff-grades $(addprefix signoff-run-,$(LEVELS)) signoff-runs signoff-own-checks
+SIGNOFF_PARALLEL ?= 3
+.PHONY: signoff-lanes signoff-base signoff-grade signoff-spare-metal $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
 signoff:
-	rm -rf $(BUILD) $(ECO) $(FAST) $(SPARE)
-	$(MAKE) eco-sources
-	$(MAKE) -j 2 -O signoff-base signoff-grades
+	rm -rf $(BUILD) $(ECO) $(FAST) $(SPARE) $(METAL) build/signoff/memory*
+	$(MAKE) eco-sources metal-sources
+	@mkdir -p build/signoff
+	$(PYTHON) scripts/memory_watch.py --out build/signoff/memory.txt --log build/signoff/memory.log \
+		--stop build/signoff/memory.stop & \
 	status=0; \
-	$(MAKE) -j 5 -O -k $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-runs,$(addprefix signoff-run-,$(LEVELS))) \
-		signoff-own-checks || status=1; \
-	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def $(SPARE)/6_final.def; do \
+	$(MAKE) -j 8 -O -k signoff-lanes || status=1; \
+	touch build/signoff/memory.stop; wait; cat build/signoff/memory.txt; \
+	for def in $(FINAL_DEF) $(ECO)/6_final.def $(FAST)/6_final.def $(SPARE)/6_final.def $(METAL)/6_final.def; do \
 		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
 	exit $$status
+
+# Each run waits for its layout's lane
+signoff-lanes: $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
+signoff-run-sce signoff-run-sce_eco: | signoff-base
+signoff-run-sce_fast: | signoff-grade
+signoff-run-sce_spare signoff-run-sce_metal: | signoff-spare-metal
+signoff-own-checks: | signoff-base signoff-spare-metal
 
 signoff-base:
 	$(MAKE) gds bumps reports layout-picture
 	$(MAKE) check-sources
 	$(MAKE) eco-gds eco-reports eco-picture
 
-signoff-grades:
+signoff-grade:
 	$(MAKE) fast-gds fast-bumps fast-reports fast-layout-picture
 	$(MAKE) fast-check-sources
+
+signoff-spare-metal: | signoff-grade
 	$(MAKE) spare-gds spare-bumps spare-reports spare-layout-picture
 	$(MAKE) spare-check-sources
+	$(MAKE) metal-gds metal-reports metal-layout-picture metal-check-sources
+
+# A run takes a free slot, a lock file held while it runs
+define signoff_run
+	@mkdir -p build/signoff
+	@while true; do for slot in $$(seq 1 $(SIGNOFF_PARALLEL)); do \
+		flock -n -E 75 build/signoff/slot.$$slot signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_FLAGS); \
+		status=$$?; [ $$status -eq 75 ] || exit $$status; done; sleep 20; done
+endef
 
 signoff-run-sce:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(SIGNOFF_CONFIG) -D build=$(BUILD),$(SIGNOFF_OUT))
 signoff-run-sce_eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT))
 signoff-run-sce_fast:
-	signoff run $(FAST_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$(FAST_SIGNOFF_CONFIG),$(FAST_SIGNOFF_OUT))
 signoff-run-sce_spare:
-	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-
-signoff-runs:
-	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-run-$$level || status=1; done; \
-	exit $$status
+	$(call signoff_run,$(SPARE_SIGNOFF_CONFIG),$(SPARE_SIGNOFF_OUT))
+signoff-run-sce_metal:
+	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT))
 
 signoff-own-checks:
 	status=0; \
-	for level in own-checks eco-own-checks fast-own-checks spare-own-checks; do \
+	for level in own-checks eco-own-checks fast-own-checks spare-own-checks metal-own-checks; do \
 		echo "== $$level"; $(MAKE) $$level || status=1; done; \
 	exit $$status
 
 # Reference model unit tests
 model-tests:
-	$(PYTHON) -m unittest tests/test_model.py
+	$(PYTHON) -m unittest tests/test_model.py tests/test_model_clear.py
 
 # Testbench built with LANES = 4, outside the sign-off runs
 LANES4_BENCH := build/lanes4_bench
@@ -507,29 +529,96 @@ SPARE_VARIABLES := $(subst $(FAST),$(SPARE),$(filter-out SIGNOFF_% LAYOUT_PICTUR
 spare-%: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(SPARE_VARIABLES) $*
 
-# A change in metal only on the routed database of release 1.3, in its own build
-# folder: make metal-eco METAL_EDITS=FILE, from an edit list that takes spares and
-# rewires pins, then make metal-gds, metal-reports and so on on the result
+# Release 1.4: a change of function in metal only on the routed database of release
+# 1.3. The RTL change is a patch on the 1.1 copy, synthesized with the grade's
+# settings; scripts/metal_map.py maps its difference onto free spares as an edit list
+# for flow/metal_eco.tcl. make metal-eco builds the routed database, and metal-gds,
+# metal-reports, metal-own-checks and so on run the stage rules on it.
+# METAL_EDITS=FILE runs another edit list instead.
 METAL := build/metal
-METAL_EDITS ?=
-METAL_VARIABLES = $(subst BUILD=$(SPARE),BUILD=$(METAL),$(SPARE_VARIABLES)) LAYOUT_PICTURE=$(METAL)/layout.png
-.PHONY: metal-eco metal-%
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := eco/metal_rtl.patch $(wildcard eco/metal_bench.patch)
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(SOURCE_RTL_FILES))
+METAL_SIGNOFF_CONFIG := signoff/sce_metal.toml
+METAL_SIGNOFF_OUT ?= build/signoff/sce_metal
+METAL_EDITS ?= $(METAL)/metal_edits.tcl
+METAL_VARIABLES = $(subst $(ECO_SRC),$(METAL_SRC),$(subst BUILD=$(SPARE),BUILD=$(METAL),$(SPARE_VARIABLES))) \
+	SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) \
+	LAYOUT_PICTURE=doc/layout_metal.png CHECK_BENCH_BUILD=build/bench_metal METAL_USED=$(METAL)/metal_used.txt
+.PHONY: metal-sources metal-synth metal-edits metal-eco metal-check-sources metal-%
+metal-sources: $(METAL_SRC)/applied
+$(METAL)/sources.key: $(ECO_SRC)/applied FORCE
+	$(call key,$(ECO_RTL_FILES) $(wildcard $(ECO_SRC)/tb/*) $(METAL_PATCHES),metal sources)
+$(METAL_SRC)/applied: $(METAL)/sources.key
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	touch $@
+
 ifneq ($(BUILD),$(METAL))
+# Synthesis of the 1.4 RTL with the grade's settings, at 800 ps
+metal-synth: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory $(METAL_VARIABLES) synth
+
+# The difference against the 1.3 layout, mapped onto free spares
+metal-edits: $(METAL)/metal_edits.tcl
+$(METAL)/edits.key: metal-synth FORCE
+	$(call key,$(SPARE)/6_final.v $(SPARE)/6_final.def $(METAL)/synth/$(TOP).v scripts/metal_map.py \
+		scripts/eco_diff.py scripts/netlist.py flow/settings.tcl flow/settings_spare.tcl,$(ECO_LIBS))
+$(METAL)/metal_edits.tcl: $(METAL)/edits.key
+	$(PYTHON) scripts/metal_map.py --base $(SPARE)/6_final.v --def $(SPARE)/6_final.def \
+		--patched $(METAL)/synth/$(TOP).v --lib $(ECO_LIBS) --edits $@ --used $(METAL)/metal_used.txt \
+		--nets $(METAL)/metal_nets.txt --report $(METAL)/metal_map.txt
+
 metal-eco: $(METAL)/6_3_route.odb
-$(METAL)/metal.key: $(SPARE)/6_final.odb FORCE
-	@test -n "$(METAL_EDITS)" || { echo "metal-eco needs METAL_EDITS, the edit list"; exit 1; }
-	$(call key,$(SPARE)/6_final.odb $(METAL_EDITS) constraints/fast/sce_fast_func.sdc $(FLOW_COMMON) flow/metal_eco.tcl,$(PNR_VERSION))
+$(METAL)/metal.key: $(SPARE)/6_final.odb $(METAL_EDITS) FORCE
+	$(call key,$(SPARE)/6_final.odb $(METAL_EDITS) constraints/fast/sce_fast_func.sdc $(FLOW_COMMON) flow/settings_metal.tcl flow/metal_eco.tcl,$(PNR_VERSION))
 $(METAL)/6_3_route.odb: $(METAL)/metal.key
 	@mkdir -p $(METAL)/logs
 	env FLOW_CLOCK_TREE=1 FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc \
 		FLOW_ECO_EDITS=$(METAL_EDITS) FLOW_OUT=$@ $(call pnr_run,flow/metal_eco.tcl,$(METAL)/logs/metal_eco.log)
 	@grep -h "^Metal ECO:\|^Route:" $(METAL)/logs/metal_eco.log
 	@if grep -q "^Route: [1-9]" $(METAL)/logs/metal_eco.log; then rm -f $@; exit 1; fi
+	cp $(SPARE)/scan_chains.txt $(METAL)/scan_chains.txt
+
+# The change leaves the grid, so the feed points are those of release 1.3
+metal-check-sources: $(SPARE)/power_sources.toml
+	@if ! cmp -s <(grep "^sources\." $<) <(grep "^sources\." $(METAL_SIGNOFF_CONFIG)); then \
+		echo "power.sources in $(METAL_SIGNOFF_CONFIG) differ from $<: copy them over"; exit 1; fi
+	@echo "power.sources in $(METAL_SIGNOFF_CONFIG) match the grid of release 1.3"
 
 # The later stages take the ECO's routed database as it is
 metal-%: metal-eco
 	$(MAKE) --no-print-directory $(METAL_VARIABLES) -o $(METAL)/6_3_route.odb $*
 endif
+
+# Equivalence of the routed 1.4 netlist with the 1.4 RTL, beside sign-off's checks
+.PHONY: metal-equivalence
+metal-equivalence: $(METAL)/routed_equivalence.txt
+$(METAL)/routed_functional.v: $(METAL)/6_final.odb flow/functional_netlist.tcl
+	env FLOW_DB=$(METAL)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc FLOW_OUT=$@ \
+		$(call pnr_run,flow/functional_netlist.tcl,$(METAL)/logs/functional_netlist.log)
+$(METAL)/routed_equivalence.txt: RTL_FILES = $(METAL_RTL_FILES)
+$(METAL)/routed_equivalence.txt: $(METAL)/routed_functional.v $(METAL)/synth/$(TOP).v $(EQ_FILES)
+	$(call eq_run,$(METAL)/routed_equivalence,$(METAL)/routed_functional.v,$(METAL)/synth/stages,$@)
+
+# Shapes that the change altered on each layer, from the DEFs of 1.3 and 1.4
+.PHONY: metal-layers
+metal-layers: $(METAL)/layers.txt
+$(METAL)/layers.txt: $(METAL)/6_final.odb $(SPARE)/6_final.def scripts/def_layers.py
+	$(PYTHON) scripts/def_layers.py --before $(SPARE)/6_final.def --after $(METAL)/6_final.def \
+		--lef $(shell tclsh <<< 'source flow/settings.tcl; puts $$tech_lef') --out $@
+
+# Pictures of the spare islands of release 1.3, and of the spares and nets that 1.4 took
+.PHONY: spare-picture metal-picture
+spare-picture: doc/spare_islands.png
+doc/spare_islands.png: $(SPARE)/6_final.def $(SPARE)/5_spare.spares.txt scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $< --lef $(GDS_LEFS) --islands $(SPARE)/5_spare.spares.txt --out $@
+metal-picture: doc/spare_islands_metal.png
+doc/spare_islands_metal.png: $(METAL)/6_final.odb $(SPARE)/5_spare.spares.txt scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(METAL)/6_final.def --lef $(GDS_LEFS) \
+		--islands $(SPARE)/5_spare.spares.txt --used $(METAL)/metal_used.txt --nets $(METAL)/metal_nets.txt --out $@
 
 # Clock arrival of the spare flops against the registers on their leaf nets
 .PHONY: spare-clocks
@@ -580,10 +669,10 @@ gap: $(ECO)/6_final.odb flow/final_report.tcl flow/timing_classes.tcl flow/gate_
 # serve them too.
 CI_THREADS ?= 3
 CI_SIGNOFF_JOBS ?= 3
-CI_LANES := ci-models ci-base ci-base-flow ci-eco ci-fast-flow ci-spare-flow
+CI_LANES := ci-models ci-base ci-base-flow ci-eco ci-fast-flow ci-spare-flow ci-metal
 .PHONY: $(CI_LANES)
 ci:
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources metal-sources
 	$(MAKE) -j $(words $(CI_LANES)) -O $(CI_LANES) THREADS=$(CI_THREADS)
 
 ci-models: model-tests
@@ -615,6 +704,11 @@ ci-spare-flow:
 	$(MAKE) spare-early
 	$(MAKE) spare-check-floorplan
 	$(MAKE) spare-check-spares
+
+# Release 1.4's function on its patched copy, and the hand-made mutants of the change
+ci-metal:
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_metal
+	tests/clear_mutants.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,7 +1,8 @@
 # Change in metal only on the routed database of release 1.3, from an edit list
 
 source flow/setup.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/settings_metal.tcl
+set_routing_layers -signal $metal_eco_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -97,6 +98,8 @@ foreach net $touched_nets {
   }
 }
 global_route -end_incremental -congestion_report_file $out.congestion.rpt
+# The guides keep the new wires low; the router's own range stays that of the
+# layout, since a lower top layer makes it route anew every net with wire above
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $out.drc.rpt -verbose 1

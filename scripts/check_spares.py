@@ -662,6 +662,11 @@ def run(args):
     fanout = int(spare.number("spare_tie_fanout"))
 
     layout = read_def(args.def_file)
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+    notes = []
     lef_folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     used_macros = sorted({master for master, _ in layout.components.values() if MACRO.match(master)})
     masters, sites = read_lefs([os.path.join(lef_folder, name) for name in CELL_LEFS] +
@@ -700,7 +705,10 @@ def run(args):
             failures.append(f"{inst} is not placed")
             continue
         islands[island].setdefault(kind, set()).add(index)
-        cells_of_kind[kind].append(where(inst) + (inst,))
+        if inst not in used:
+            cells_of_kind[kind].append(where(inst) + (inst,))
+    for inst in sorted(used - set(layout.components)):
+        failures.append(f"{inst} is listed as used but is no cell of the layout")
 
     # Count and mix
     for island, kinds in sorted(islands.items()):
@@ -862,7 +870,10 @@ def run(args):
                 kind_worst, kind_register = distance, inst
             missing += distance > reach
         kind_reach[kind] = (kind_worst, kind_register, missing)
-        if missing:
+        if missing and used:
+            notes.append(f"the remaining pool leaves {missing} registers of clk without a {kind} spare within "
+                         f"{reach:g} um, worst {kind_register} at {kind_worst:.2f} um")
+        elif missing:
             failures.append(f"{missing} registers of clk have no {kind} spare within {reach:g} um, "
                             f"worst {kind_register} at {kind_worst:.2f} um")
 
@@ -899,6 +910,11 @@ def run(args):
                 inst = f"spare_{island}_{kind}_{index}"
                 master = masters[layout.components[inst][0]]
                 spare_cells += 1
+                if inst in used:
+                    outputs = [layout.pin_net.get((inst, pin)) for pin in signal_pins(master, "OUTPUT")]
+                    if not any(net and (len(layout.nets[net]) > 1 or layout.port_of_net.get(net)) for net in outputs):
+                        failures.append(f"used spare {inst} drives nothing")
+                    continue
                 if kind == "tie":
                     net = layout.pin_net.get((inst, tie_pin))
                     if net != f"spare_{island}_tie_net_{index}":
@@ -947,7 +963,7 @@ def run(args):
         "failures": failures, "islands": len(islands), "counts": counts, "cells": spare_cells, "reach": reach,
         "worst": worst, "ring_worst": ring_worst, "kind_reach": kind_reach, "unit_islands": unit_islands,
         "registers": {clock: len(registers[clock]) for clock in clock_ports},
-        "buses": wide_buses, "unserved": unserved,
+        "buses": wide_buses, "unserved": unserved, "used": len(used), "notes": notes,
     }
 
 
@@ -957,6 +973,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--spare-settings", default="flow/settings_spare.tcl")
     parser.add_argument("--figures", default="build/checks/spares.txt")
+    parser.add_argument("--used", help="spares that a change in metal took, one a line")
     args = parser.parse_args()
 
     try:
@@ -971,6 +988,10 @@ def main():
     kind_worst = max((value[0] for value in result["kind_reach"].values()), default=0.0)
     islands = (f"{result['islands']} islands ({counts['grid']} grid, {counts['unit']} unit, {counts['cover']} cover, "
                f"{counts['ring_cover']} ring cover), {result['cells']} cells")
+    if result["used"]:
+        islands += f", {result['used']} used by the change in metal"
+    state = "the remaining pool within" if result["used"] else "within"
+
     buses = (f"{result['buses'] - len(result['unserved'])} of {result['buses']} register buses of {BUS_BITS} bits "
              "and more find a complex spare for each bit")
     if failures:
@@ -978,11 +999,16 @@ def main():
                    f"from an island and {kind_worst:.2f} um from a spare of some kind, worst ring_clk register "
                    f"{result['ring_worst']:.2f} um from ring flops, limit {reach:g} um; {buses} ({args.def_file})")
     else:
+        kinds = (f"with registers beyond {reach:g} um of a spare of some kind (worst {kind_worst:.2f} um, notes below)"
+                 if result["notes"] else f"{state} {reach:g} um of a spare of every kind (worst {kind_worst:.2f} um)")
         summary = (f"PASS spares: {islands}, every clk register within {reach:g} um of an island "
-                   f"(worst {result['worst']:.2f} um) and of a spare of every kind (worst {kind_worst:.2f} um), "
+                   f"(worst {result['worst']:.2f} um), {kinds}, "
                    f"every ring_clk register within {reach:g} um of ring flops (worst {result['ring_worst']:.2f} um), "
-                   f"inputs tied, outputs open; {buses} ({args.def_file})")
+                   f"{'unused spares' if result['used'] else 'spares'} with inputs tied and outputs open; "
+                   f"{buses} ({args.def_file})")
     print(summary)
+    for note in result["notes"]:
+        print(f"  note: {note}")
     for failure in failures[:DETAIL_LINES]:
         print(f"  {failure}")
     if len(failures) > DETAIL_LINES:
@@ -995,7 +1021,7 @@ def main():
         figures.write(f"spare_failures {len(failures)}\nspare_islands {result['islands']}\n")
         for island_type in ("grid", "unit", "cover", "ring_cover"):
             figures.write(f"spare_{island_type}_islands {counts[island_type]}\n")
-        figures.write(f"spare_cells {result['cells']}\n")
+        figures.write(f"spare_cells {result['cells']}\nspare_used {result['used']}\n")
         for clock, count in result["registers"].items():
             figures.write(f"spare_{clock}_registers {count}\n")
         figures.write(f"spare_worst_reach_um {result['worst']:.2f}\n"

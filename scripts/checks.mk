@@ -150,9 +150,12 @@ check-size-bad:
 	$(call expect_failure,$(PYTHON) scripts/check_size.py --report $(CHECK_CASES)/size_over_plan.txt \
 		--figures $(CHECKS)/bad/size.txt,size)
 
+# Spares that a change in metal took, on its level
+METAL_USED ?=
+
 # Spare islands, reach of the registers to islands and kinds, tied inputs and open outputs
 check-spares:
-	$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT)
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT) $(if $(METAL_USED),--used $(METAL_USED))
 
 # The first grid island taken out, with its tie nets and its pins in the other nets
 $(CHECKS)/bad/spares_island_removed.def: FORCE
@@ -178,5 +181,13 @@ check-spares-bad: $(CHECKS)/bad/spares_island_removed.def
 	if ! grep -q "^spare_failure tile $$tile has free room.* but no grid island" $(CHECKS)/bad/spares.txt; then \
 		echo "spares: the missing grid island $$tile is not among the failures"; exit 1; fi; \
 	echo "spares: tile $$tile is reported without its grid island"
+ifneq ($(METAL_USED),)
+	@mkdir -p $(CHECKS)/bad
+	tail -n +2 $(METAL_USED) > $(CHECKS)/bad/spares_used_short.txt
+	$(call expect_failure,$(PYTHON) scripts/check_spares.py --def $(CHECK_LAYOUT) \
+		--used $(CHECKS)/bad/spares_used_short.txt --figures $(CHECKS)/bad/spares_used.txt,spares_used)
+	@grep -q "^spare_failure.*$$(head -1 $(METAL_USED))" $(CHECKS)/bad/spares_used.txt \
+		&& echo "spares: $$(head -1 $(METAL_USED)), left off the used list, is reported"
+endif
 
 FORCE:

@@ -1,8 +1,7 @@
-# Trial of a change in metal only on release 1.3 (tests/metal_eco_rewire.tcl, built
-# by make metal-gds): the configuration that a fix in metal carries, with its frozen
-# table against the routed database of release 1.3
+# Scatter-correction engine, release 1.4: the clear command and the revision field,
+# made in metal only from the spare cells of release 1.3, on its routed database
 include = "signoff/sce_fast.limits.toml"
-design = "fast/design.json"
+design = "eco/metal_design.json"
 
 [vars]
 build = "build/metal"
