@@ -379,7 +379,7 @@ signoff-run-sce_metal:
 
 signoff-own-checks:
 	status=0; \
-	for level in own-checks eco-own-checks fast-own-checks spare-own-checks metal-own-checks; do \
+	for level in own-checks eco-own-checks fast-own-checks spare-own-checks metal-own-checks metal-equivalence; do \
 		echo "== $$level"; $(MAKE) $$level || status=1; done; \
 	exit $$status
 
@@ -602,6 +602,18 @@ $(METAL)/routed_functional.v: $(METAL)/6_final.odb flow/functional_netlist.tcl
 $(METAL)/routed_equivalence.txt: RTL_FILES = $(METAL_RTL_FILES)
 $(METAL)/routed_equivalence.txt: $(METAL)/routed_functional.v $(METAL)/synth/$(TOP).v $(EQ_FILES)
 	$(call eq_run,$(METAL)/routed_equivalence,$(METAL)/routed_functional.v,$(METAL)/synth/stages,$@)
+
+# The routed 1.3 netlist against the 1.4 RTL, which must fail
+.PHONY: metal-equivalence-bad
+metal-equivalence-bad: RTL_FILES = $(METAL_RTL_FILES)
+metal-equivalence-bad: $(SPARE)/6_final.odb $(METAL)/synth/$(TOP).v
+	@mkdir -p build/checks/bad
+	env FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc FLOW_OUT=build/checks/bad/spare_functional.v \
+		$(call pnr_run,flow/functional_netlist.tcl,build/checks/bad/spare_functional.log)
+	@if $(call eq_run,build/checks/bad/metal_equivalence,build/checks/bad/spare_functional.v,$(METAL)/synth/stages,build/checks/bad/metal_equivalence.txt) \
+		> build/checks/bad/metal_equivalence.log 2>&1; then \
+		echo "metal-equivalence passed the 1.3 netlist against the 1.4 RTL"; exit 1; fi
+	@echo "metal-equivalence fails on the 1.3 netlist against the 1.4 RTL, as it must"
 
 # Shapes that the change altered on each layer, from the DEFs of 1.3 and 1.4
 .PHONY: metal-layers
