@@ -603,17 +603,19 @@ $(METAL)/routed_equivalence.txt: RTL_FILES = $(METAL_RTL_FILES)
 $(METAL)/routed_equivalence.txt: $(METAL)/routed_functional.v $(METAL)/synth/$(TOP).v $(EQ_FILES)
 	$(call eq_run,$(METAL)/routed_equivalence,$(METAL)/routed_functional.v,$(METAL)/synth/stages,$@)
 
-# The routed 1.3 netlist against the 1.4 RTL, which must fail
+# The routed 1.4 netlist with the first load of the first new signal tied high, so
+# that neither the clear nor the reset reaches the counts through it, which must fail
 .PHONY: metal-equivalence-bad
 metal-equivalence-bad: RTL_FILES = $(METAL_RTL_FILES)
-metal-equivalence-bad: $(SPARE)/6_final.odb $(METAL)/synth/$(TOP).v
+metal-equivalence-bad: $(METAL)/routed_functional.v $(METAL)/synth/$(TOP).v
 	@mkdir -p build/checks/bad
-	env FLOW_DB=$(SPARE)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_func.sdc FLOW_OUT=build/checks/bad/spare_functional.v \
-		$(call pnr_run,flow/functional_netlist.tcl,build/checks/bad/spare_functional.log)
-	@if $(call eq_run,build/checks/bad/metal_equivalence,build/checks/bad/spare_functional.v,$(METAL)/synth/stages,build/checks/bad/metal_equivalence.txt) \
+	sed "0,/\.A(metal_net_0)/s//.A(1'b1)/" $< > build/checks/bad/metal_cut.v
+	@! cmp -s $< build/checks/bad/metal_cut.v || { echo "metal-equivalence-bad: no load of metal_net_0"; exit 1; }
+	@if $(call eq_run,build/checks/bad/metal_equivalence,build/checks/bad/metal_cut.v,$(METAL)/synth/stages,build/checks/bad/metal_equivalence.txt) \
 		> build/checks/bad/metal_equivalence.log 2>&1; then \
-		echo "metal-equivalence passed the 1.3 netlist against the 1.4 RTL"; exit 1; fi
-	@echo "metal-equivalence fails on the 1.3 netlist against the 1.4 RTL, as it must"
+		echo "metal-equivalence passed a netlist with the clear tied off"; exit 1; fi
+	@grep -h "Verdict" build/checks/bad/metal_equivalence.log
+	@echo "metal-equivalence fails on a netlist with the clear tied off, as it must"
 
 # Shapes that the change altered on each layer, from the DEFs of 1.3 and 1.4
 .PHONY: metal-layers

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Peak memory of the sign-off runs, sampled from outside while they run.
 
-Every process whose command line, or an ancestor's, holds 'signoff run CONFIG' counts
-towards that configuration. The watch ends when the file named by --stop appears.
+Every process whose command line, or an ancestor's, holds 'signoff run CONFIG' run
+from this folder counts towards that configuration. The watch ends when the file
+named by --stop appears.
 """
 
 import argparse
@@ -32,14 +33,20 @@ def processes():
     return table
 
 
-def configuration(pid, table):
+def configuration(pid, table, root):
+    """The configuration of the sign-off run that a process belongs to, if that run
+    works in this project; runs of other checkouts on the machine are left out."""
     seen = set()
     while pid in table and pid not in seen:
         seen.add(pid)
         parent, command, _ = table[pid]
         match = RUN.search(command)
         if match:
-            return os.path.basename(match.group(1)).removesuffix(".toml")
+            try:
+                here = os.path.realpath(f"/proc/{pid}/cwd") == root
+            except OSError:
+                here = False
+            return os.path.basename(match.group(1)).removesuffix(".toml") if here else None
         pid = parent
     return None
 
@@ -61,6 +68,7 @@ def main():
     parser.add_argument("--interval", type=float, default=5.0)
     args = parser.parse_args()
 
+    root = os.path.realpath(os.getcwd())
     peaks = defaultdict(int)
     peak_used = 0
     total = used_memory()[1]
@@ -71,7 +79,7 @@ def main():
             table = processes()
             sums = defaultdict(int)
             for pid, (_, _, resident) in table.items():
-                name = configuration(pid, table)
+                name = configuration(pid, table, root)
                 if name:
                     sums[name] += resident
             used, _ = used_memory()
