@@ -617,6 +617,15 @@ metal-equivalence-bad: $(METAL)/routed_functional.v $(METAL)/synth/$(TOP).v
 	@grep -h "Verdict" build/checks/bad/metal_equivalence.log
 	@echo "metal-equivalence fails on a netlist with the clear tied off, as it must"
 
+# Worst slack through each spare that the change took, in each mode
+.PHONY: metal-paths
+metal-paths: $(foreach mode,$(MODES),$(METAL)/metal_paths.$(mode).txt)
+$(METAL)/metal_paths.%.txt: $(METAL)/6_final.odb $(METAL)/6_final.%.txt flow/metal_paths.tcl
+	env FLOW_CLOCK_TREE=1 FLOW_DB=$(METAL)/6_final.odb FLOW_SDC=constraints/fast/sce_fast_$*.sdc \
+		FLOW_SPEF=$(METAL)/6_final.$*.spef FLOW_USED=$(METAL)/metal_used.txt FLOW_OUT=$@ \
+		$(call pnr_run,flow/metal_paths.tcl,$(METAL)/logs/metal_paths_$*.log)
+	@cat $@
+
 # Shapes that the change altered on each layer, from the DEFs of 1.3 and 1.4
 .PHONY: metal-layers
 metal-layers: $(METAL)/layers.txt
