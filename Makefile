@@ -311,9 +311,9 @@ own-checks: check-floorplan
 endif
 
 # Sign-off: every stage from a clean build folder to GDS, then the sign-off runs and
-# the own checks. The layouts build in two lanes, 1.0 and its ECO in one and the
-# grade, release 1.3 and the metal change on 1.3 in the other, each layout at its
-# pinned thread count, so that a lane's output comes out whole when it ends. A
+# the own checks. The layouts build in two lanes, 1.0 and its ECO in one and
+# release 1.3, the metal change on 1.3 and the grade in the other, each layout at
+# its pinned thread count, so that a lane's output comes out whole when it ends. A
 # layout's sign-off run starts as soon as its lane has built it, at most
 # SIGNOFF_PARALLEL of them at a time; the own checks follow the
 # lanes and run in turn, since they share their work folders. The record is written
@@ -337,26 +337,29 @@ signoff:
 		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
 	exit $$status
 
-# Each run waits for its layout's lane
+# Each run waits for its layout's lane, and those of 1.0 and 1.1 for 1.3 and 1.4 as
+# well, so that the runs of the largest layouts take the first slots
 signoff-lanes: $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
-signoff-run-sce signoff-run-sce_eco: | signoff-base
+signoff-run-sce signoff-run-sce_eco: | signoff-base signoff-spare-metal
 signoff-run-sce_fast: | signoff-grade
 signoff-run-sce_spare signoff-run-sce_metal: | signoff-spare-metal
-signoff-own-checks: | signoff-base signoff-spare-metal
+signoff-own-checks: | signoff-base signoff-grade
 
+# Each lane runs its goals in turn: the grades' goals are makes of their own, which
+# would otherwise build the same stage side by side
 signoff-base:
-	$(MAKE) gds bumps reports layout-picture
-	$(MAKE) check-sources
-	$(MAKE) eco-gds eco-reports eco-picture
+	$(MAKE) -j 1 gds bumps reports layout-picture
+	$(MAKE) -j 1 check-sources
+	$(MAKE) -j 1 eco-gds eco-reports eco-picture
 
-signoff-grade:
-	$(MAKE) fast-gds fast-bumps fast-reports fast-layout-picture
-	$(MAKE) fast-check-sources
+signoff-spare-metal:
+	$(MAKE) -j 1 spare-gds spare-bumps spare-reports spare-layout-picture
+	$(MAKE) -j 1 spare-check-sources
+	$(MAKE) -j 1 metal-gds metal-reports metal-layout-picture metal-check-sources
 
-signoff-spare-metal: | signoff-grade
-	$(MAKE) spare-gds spare-bumps spare-reports spare-layout-picture
-	$(MAKE) spare-check-sources
-	$(MAKE) metal-gds metal-reports metal-layout-picture metal-check-sources
+signoff-grade: | signoff-spare-metal
+	$(MAKE) -j 1 fast-gds fast-bumps fast-reports fast-layout-picture
+	$(MAKE) -j 1 fast-check-sources
 
 # A run takes a free slot, a lock file held while it runs
 define signoff_run
@@ -380,7 +383,7 @@ signoff-run-sce_metal:
 signoff-own-checks:
 	status=0; \
 	for level in own-checks eco-own-checks fast-own-checks spare-own-checks metal-own-checks metal-equivalence; do \
-		echo "== $$level"; $(MAKE) $$level || status=1; done; \
+		echo "== $$level"; $(MAKE) -j 1 $$level || status=1; done; \
 	exit $$status
 
 # Reference model unit tests
