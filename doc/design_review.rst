@@ -515,3 +515,118 @@ tool. Runs are those of R24 (layouts A to G) and R27 (sign-off).
        keeps the marks of the tie nets that the other spares stay on. A fix
        script finds free spares by their inputs still on a tie net.
      - integration notes; metal-only stage
+
+Review of the change in metal
+-----------------------------
+
+The requirements of release 1.4, the interface specification of the clear
+and the revision (*Scatter-correction engine: interface*, Clearing the counts,
+Releases and revision) and the mapping plan (*Scatter-correction engine:
+specification*, Release 1.4 in metal) went to a reader who had no part in the
+change, with the first routed 1.4 layout (mapping A of R28) and its edit
+list. The reader traced the edits in the 1.3 netlist, simulated both
+netlists with forced commands, compared the two DEFs by layer and read the
+timing reports, and ran no layout, synthesis or sign-off tool. The fixes
+were made in later mappings of R28, and the runs are those of R28 and R29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MC-1
+     - serious
+     - Mapping A clears both counts, but answers operation 0 with REFUSED
+       whenever a ``SKIP`` would be refused, which is most of the time. One
+       pin of the status capture was moved to a net that matched the new
+       function on every random vector the script drew: only 3 of its 262,144
+       vectors executed operation 0 with the status captured, and in all
+       three the ``SKIP`` grant was 1. Simulated with the command forced,
+       the two status bits differed in 145,232 of 262,144 vectors.
+     - The script adds as many vectors again near those that show the
+       change (one bit in 16 flipped), and does all its work on both sets.
+       The status bits are now mended on gates that feed only changed
+       register inputs. Our equivalence check of the routed 1.4 netlist
+       against the 1.4 RTL and sign-off's ``equiv`` and ``rtl`` checks prove
+       the edits.
+     - ``make metal-equivalence`` (R28), sign-off ``equiv``, ``rtl`` and
+       ``gatesim`` (R29)
+   * - MC-2
+     - serious
+     - The plan said that the new nets stay on M2 to M5, so that the masks
+       from V5 up are kept, but mapping A changed M6, M7 and their vias: a
+       touched net is rerouted whole, and the router took M6 and M7 for some
+       new wires. A router whose top layer is M5 reroutes every net with
+       wire above (5,510 nets).
+     - The plan now says that the masks from V7 up stay. ``make
+       metal-layers`` compares the 1.3 and 1.4 DEFs layer by layer, and the
+       frozen table holds V7, M8, V8 and M9.
+     - ``make metal-layers`` (R28), sign-off ``frozen`` (R29)
+   * - MC-3
+     - serious
+     - Four connections of mapping A lay beyond the 30 um reach, although its
+       report said none did, because the script measured a spare only against
+       the pins that it drives. The long new wire on ``req_wdata[1]`` slowed
+       that flop's own path to the row-sum macro, and setup at SS fell from
+       +8.6 to +2.6 ps on the flow's timer.
+     - A tap whose driver stands more than 10 um from its spare now goes
+       through a spare buffer beside the driver. The map report gives every
+       spare's farthest pin.
+     - map report (R28), sign-off ``slack`` (R29)
+   * - MC-4
+     - minor
+     - The 39 pins that take the new reset term lie within 14 x 3 um, yet
+       mapping A fed them from four buffers in groups of 12, three of them 15
+       to 29 um away, with the pins of one gate on two buffers.
+     - Up to 40 loads share one buffer beside them, and the groups are cut
+       by place.
+     - map report (R28), sign-off ``electrical`` (R29)
+   * - MC-5
+     - note
+     - The new short paths into the counts run through four cells and 80 to
+       100 um of wire; none is among the worst hold ends at FF (+16.9 ps
+       and up, as on 1.3).
+     - None needed, because those paths keep more hold slack than the worst
+       end of the block.
+     - sign-off ``slack`` at FF (R29)
+   * - MC-6
+     - minor
+     - ``clear_counts`` runs on the RTL in the bench script, so none of its
+       rules reached the metal change.
+     - Sign-off's gate-level runs take every bench run, ``clear_counts``
+       among them, on the 1.4 synthesized netlist and on the routed 1.4
+       netlist.
+     - sign-off ``gatesim`` (R29)
+   * - MC-7
+     - minor
+     - The bench measured the one-edge delay from a west transfer to its
+       count, which every clear rule depends on, but only noted it.
+     - The run fails unless the delay is one edge, for discarded and for
+       malformed frames.
+     - ``clear_counts``
+   * - MC-8
+     - minor
+     - The case of a clear as the first access after the core reset could
+       not fail, since the counts were 0 anyway, and the specification left
+       open which cycle decides between IN_RESET and OK.
+     - A discarded frame now comes between the end of the reset and the
+       clear's edge. The specification says that the cycle in which the core
+       side first sees the request decides.
+     - ``clear_counts``
+   * - MC-9
+     - note
+     - The clear reaches the counts only through the register file's state,
+       which the core reset clears, and no ring signal enters the new logic.
+     - None needed, because both reset rules hold in the RTL and in the
+       mapped logic.
+     - ``resets`` and ``clear_counts``, also at gate level (R29)
+   * - MC-10
+     - note
+     - The specification said that bit 4 and the bits above it have no
+       effect, but bits 3 and 2 have none either.
+     - The specification says bits 31..2.
+     - ``clear_counts`` (writes 0xFFFF_FFEC)

@@ -121,7 +121,7 @@ used alone.
 the block treats every buffer as free. An access in flight is answered
 ABORTED, and one that arrives during the reset IN_RESET. After ``rst_n``:
 
-1. Read ``ID`` (0x5CE00008 with eight lanes).
+1. Read ``ID`` (0x5CE00008 with eight lanes, 0x5CE00108 in release 1.4).
 2. Load or reload the kernels through the access window (macros 8 to 15, one
    32-bit write a word).
 3. Stop the correction pass DMA and restart it at a frame's first pixel,
@@ -302,21 +302,23 @@ flops, and the tie nets, are fixed and marked dont_touch; the flops are fixed.
 A spare is free while all its inputs are still on a tie net.
 
 A change in metal only is made on the routed database of release 1.3 with
-``make metal-eco METAL_EDITS=FILE``, which runs ``flow/metal_eco.tcl`` into
-``build/metal``. The edit list takes spares by name (``take_spare``, which
+``make metal-eco``, which runs ``flow/metal_eco.tcl`` into ``build/metal``
+from the edit list that ``scripts/metal_map.py`` writes (release 1.4), or from
+another with ``METAL_EDITS=FILE``. The edit list takes spares by name (``take_spare``, which
 clears the spare's mark) and rewires pins (``connect_pin``, ``disconnect_pin``);
 it adds no cell. The stage routes again only the nets that the edits touched,
 with the signal layers of the block, and stops if any cell was added, removed,
 resized or moved, or if the router leaves a violation. ``make metal-final``,
 ``metal-gds`` and ``metal-reports`` then follow as for any layout. The logic
-of the fix is synthesized from the new RTL and mapped by hand or by script
-onto spares within reach (30 um) of the logic it joins, as release 1.1 mapped
-its cones onto new cells.
+of the fix is synthesized from the new RTL and mapped onto spares within
+reach (30 um) of the logic it joins (*Scatter-correction engine:
+specification*, Release 1.4 in metal).
 
 Such a change may alter M1 (only where a new V1 via lands on a pin), V1 to
 V6 and M2 to M7. The base layers, V7, M8, V8 and M9 stay as they are. The
-sign-off configuration of the fix is that of release 1.3 with the fix's build
-folder, its resynthesized netlist as ``files.synth`` and this table:
+sign-off configuration of the fix (``signoff/sce_metal.toml`` for 1.4) is
+that of release 1.3 with the fix's design file and build folder, its
+resynthesized netlist as ``files.synth`` and this table:
 
 .. code-block:: toml
 
@@ -330,6 +332,37 @@ folder, its resynthesized netlist as ``files.synth`` and this table:
 tree. A fix that uses a spare flop must also run the scan check and hold at
 FF in shift mode again, since adding it to a chain makes a new scan-input
 hold path, and a fix that adds a crossing into ``ring_clk`` spares needs a
-crossing entry of its own. A trial of the stage on R24's layout E, with a
-rewiring that changes no function (``tests/metal_eco_rewire.tcl``),
-is in R26.
+crossing entry of its own. A trial of the stage with a rewiring that
+changes no function (``tests/metal_eco_rewire.tcl``) is in R26.
+
+Release 1.4: the clear command and the revision
+-----------------------------------------------
+
+Release 1.4 is release 1.3 changed in the metal layers alone. Its outline,
+keep-out, pins (``doc/pin_map.csv``), supply straps, bump plan, port budgets
+and clock tree are those of 1.3, and so is every cell and its place: the
+change takes free spares and rewires pins (R28). ``make metal-views`` writes
+its views into ``build/metal/views/``.
+
+Two registers change for software:
+
+======= ============ ======================================================
+Address Name         Release 1.4
+======= ============ ======================================================
+0x0000  ID           bits 15..8 read the revision, 1 (0x5CE0_0108 with eight
+                     lanes; releases 1.0 to 1.3 read 0x5CE0_0008)
+0x0004  COMMAND      operation 0 is ``CLEAR_COUNTS``: always OK, and
+                     ``DROP_COUNT`` and ``ERROR_COUNT`` become 0 together
+                     (releases 1.0 to 1.3 answer REFUSED)
+======= ============ ======================================================
+
+After ``rst_n``, read ``ID`` first. Bits 15..8 at 1 mean release 1.4, which
+can clear the two counts with a ``REG_WRITE`` of 0 to 0x0004 instead of a
+core reset. With 0 there, a ``REG_READ`` of 0x000C tells 1.1 to 1.3 (OK)
+from 1.0 (BAD_ADDRESS). The clear takes effect at the edge at which every
+``COMMAND`` operation does, and an event at that same edge is lost
+(*Scatter-correction engine: interface*, Clearing the counts). Software that
+samples the counts and then clears them should read them in the access just
+before the clear, and take a count of 1 after the clear as one event since
+it.
+

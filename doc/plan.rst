@@ -762,3 +762,56 @@ new base layers. A spare flop has an RVT clock-to-output of about 90 ps at
 SS, so it cannot add a pipeline stage on the lanes, the correction stage or
 the blend. A fix that uses a spare flop must repeat the scan check and hold
 at FF in shift mode, since joining it to a chain adds a scan-input hold path.
+
+Release 1.4 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``CLEAR_COUNTS`` and the revision field (*Scatter-correction
+engine: interface*, Clearing the counts) to release 1.3 in the metal layers
+alone. The RTL change is a patch on the 1.1 sources, synthesized with the
+grade's settings at 800 ps. ``scripts/metal_map.py`` simulates that netlist
+and the routed 1.3 netlist on the same random register, port and macro values,
+and finds the register inputs whose function differs: the 32 bits of
+``DROP_COUNT`` and ``ERROR_COUNT``, bits 1 and 2 of the status that the ring
+node captures from the register file, and bit 8 of the read data that it
+captures. A change of a command decode shows in few random vectors (24 of
+262,144 here), so the script adds as many vectors again near those 24, each a
+copy of one with one bit in 16 flipped, and does all later work on both sets.
+A first mapping that was right on the random vectors alone answered operation
+0 with REFUSED whenever a ``SKIP`` would have been refused (MC-1 in the design
+review).
+
+Each differing input is mended at one pin within three gates of its
+register, where a new signal makes the old gate compute the new function. The
+script looks for that signal among the nets of the new netlist, or as an AND
+or OR of the pin's own net with a net of the layout, and builds it from nets
+that the layout already has, never from one behind the gate that it feeds.
+The logic behind a signal is mapped onto the spare kinds by a small
+exhaustive search, and each cell takes the free spare of its kind nearest the
+pins that it feeds. A tap whose driver stands more than 10 um from the spare
+that reads it goes through a spare buffer beside its driver, so that the
+driver's own paths see one more input and a short wire. A signal with more
+than four loads reaches them through a buffer beside each group of up to 40.
+
+================================= ==============================================
+Change                            Mapping
+================================= ==============================================
+counts cleared by operation 0     each count bit's last gate ANDs its next value
+                                  with the inverted core reset; that pin takes
+                                  NOT (reset OR clear) instead, built from the
+                                  reset, the command decode and
+                                  ``req_wdata[1:0]``
+operation 0 answered OK           the two status bits of the ring node's
+                                  capture, mended at one pin each
+``ID`` bit 8 reads 1              one OA21 on the read-data capture of bit 8
+================================= ==============================================
+
+The edit list, the spares that it takes and their distances are in the
+record of the change (runs, R28). The layout with the edits equals the new
+netlist at every register input on both sets of vectors, and sign-off's
+equivalence check and our own check of the routed netlist against the RTL
+prove it. The edits add no cell and move none. The global route keeps the new
+wires on M2 to M5, but the router reroutes a touched net whole and took M6
+and M7 where it found them free, so the masks from V7 up are the ones that
+stay. A router whose top layer is set to M5 routes anew every net with wire
+above (5,510 nets in a first try), so that range is kept.

@@ -326,6 +326,108 @@ Known gaps of these checks:
   ``CTRL`` write, as in release 1.0. The same cycle and two cycles before are
   run.
 
+Release 1.4: clear command and revision
+---------------------------------------
+
+The bench of release 1.4 is a second patch (``eco/metal_bench.patch``) on the
+1.1 copy, applied after the RTL change under ``build/metal/src``. It was
+written from the interface specification (Clearing the counts, Releases and
+revision) by someone who did not write the RTL change. It adds one run,
+``clear_counts``, and the ``ring`` run now expects OK for operation 0
+(``+revision=0`` restores the answers of 1.0 to 1.3). The other nine runs of
+1.1 are unchanged. The model grants ``CLEAR_COUNTS`` and reads the revision
+for release ``'1.4'`` (``tests/test_model_clear.py``, 12 tests).
+
+The clear's edge C is internal, so the run measures the latency from a
+request's last ring byte to its execution twice, once by a read of
+``CYCLE`` and once by a ``CTRL`` write, after which ``north_ready`` is low
+for one cycle, and fails unless both agree (115 edges here). It then
+measures, with reads placed at known edges, the delay from a west transfer
+to its count, and fails unless it is one edge for discarded and for
+malformed frames. Every event below is placed from those two figures, at
+the ports alone, so the run also passes on the gate-level netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What the run checks
+     - Review rows
+   * - ``ID``
+     - 0x5CE0_0108 at the start and the end
+     - requirements
+   * - clear with both counts above 0
+     - OK, both read 0 after; ``CTRL``, ``WALK_START``, ``STATUS``,
+       ``SEQUENCE`` unchanged; the other operations leave the counts
+     - MC-10
+   * - bit 4 and the bits above
+     - clears with 0x10 and 0xFFFF_FFEC
+     - MC-10
+   * - event at edge C
+     - a discarded frame, a malformed one and one that is both: not counted;
+       the same one edge later: counted 1
+     - MC-7
+   * - counts at 0xFFFF
+     - 65,540 one-pixel frames a count, then a clear and an event at C+1:
+       1 and 1
+     -
+   * - two clears back to back
+     - both OK, with a discarded frame between them; counts 0
+     -
+   * - core reset
+     - a clear during the reset is IN_RESET; a clear after two discarded
+       frames as the first access after the reset clears them; seven clears
+       stepped across the reset's end, each answered OK or IN_RESET as the
+       edge at which ``west_ready`` rises says
+     - MC-8
+   * - ring reset during the crossing
+     - swept at quarter-cycle steps with both counts above 0 and different:
+       no response, and both counts cleared or neither; both outcomes seen
+     - MC-9
+   * - core reset during a clear
+     - ABORTED, counts 0 after
+     -
+
+The run takes 180,498 ``clk`` cycles, about 3 s in the bench script.
+``tests/clear_mutants.sh`` runs sixteen hand-made mutants of the change
+through ``clear_counts``, ``ring`` and ``resets``, after the unchanged copy
+has passed them. All sixteen were caught:
+
+=== ============================================ ================================
+No. Mutant                                       Caught by
+=== ============================================ ================================
+1   the clear leaves ``ERROR_COUNT``             ``clear_counts``
+2   the clear leaves ``DROP_COUNT``              ``clear_counts``
+3   a frame discarded at edge C counts           ``clear_counts``
+4   a frame found malformed at edge C counts     ``clear_counts``
+5   operation 0 still refused, as in 1.1         ``clear_counts``, ``ring``
+6   operation 0 clears but is answered REFUSED   ``clear_counts``, ``ring``
+7   operation 0 granted but clears nothing       ``clear_counts``
+8   revision 2                                   all three
+9   revision 0                                   all three
+10  the clear only with bit 4 low                ``clear_counts``
+11  the clear only with bit 4 high               ``clear_counts``
+12  ``SKIP`` clears the counts too               ``clear_counts``
+13  ``COMMIT_SOURCE`` clears the counts too      ``clear_counts``
+14  ``COMMIT_ESTIMATE`` clears the counts too    ``clear_counts``
+15  the clear one edge late                      ``clear_counts``
+16  ``ERROR_COUNT`` cleared one edge after       ``clear_counts``
+    ``DROP_COUNT``
+=== ============================================ ================================
+
+``tests/clear_mutants.sh --bad`` runs a mutant that changes only a comment;
+it survives, and the probe fails, as it must. The run on the release 1.1 RTL
+fails at its first check of ``ID``, and with ``+revision=0`` at the first
+clear (REFUSED).
+
+Known gaps: a malformed frame can't come between the end of a core reset and
+a first clear, since the reset clears ENABLE and setting it takes an access;
+``SAT_COUNT``, ``PAIR_COUNT`` and ``FRAME_COUNT`` are 0 throughout the run,
+so that a clear leaves them is seen only at 0; and the 65,540-frame bursts
+run the west number past the north one by more than 65,536, which the
+specification rules out in use but which does not touch the counts.
+
 Release 1.2: the 1.25 GHz grade
 -------------------------------
 
