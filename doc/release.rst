@@ -4,13 +4,15 @@ Releases
 The scatter-correction engine ``sce`` goes to chip integration as one flat
 ASAP7 block of 272.70 x 218.16 um, with ``LANES`` = 8 and 17 SRAM macros, in
 two speed grades: 1.152 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases
-1.2 and 1.3), in the same outline and pins. Each release is named by the commit of its design and flow; the
-repository carries no tags. Later commits on ``main`` add only run records
+1.2 to 1.4), in the same outline and pins. Each release is named by the
+commit of its design and flow; the repository carries no tags. Later commits on ``main`` add only run records
 and documents unless a release below says otherwise.
 
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
+1.4          ``9c3ec8d``  1.3 with ``CLEAR_COUNTS`` and the revision in
+                          ``ID``, made in metal only from 1.3's spares
 1.3          ``db45939``  the 1.25 GHz grade with 1,516 spare cells in its
                           base layers, for later changes in metal only
 1.2          ``67adfcc``  the 1.25 GHz grade: the 1.1 function built anew at
@@ -29,6 +31,64 @@ stage rules. ``make eco-own-checks`` on the R17 layout then gave the same
 results, without those warnings. The probe of hand-made mutants of the count
 (``tests/count_mutants.sh``) also came after ``d4bab30``; it reads the same
 patched sources and changes no build.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two late changes of function, made in the
+metal layers alone on the routed 1.3 database: ``COMMAND`` operation 0 clears
+``DROP_COUNT`` and ``ERROR_COUNT`` (``CLEAR_COUNTS``), and ``ID`` bits 15..8
+read the revision, 1 (*Scatter-correction engine: interface*, Clearing the
+counts, Releases and revision). No cell was added, removed, resized or moved.
+The RTL and bench changes are patches on the 1.1 copy (``eco/metal_rtl.patch``,
+``eco/metal_bench.patch``) with their own design file
+(``eco/metal_design.json``), and the level is ``signoff/sce_metal.toml``,
+with the grade's constraints and locked targets and a frozen table against
+the 1.3 DEF. Releases 1.0 to 1.3 are unchanged and rebuild bit for bit.
+
+``scripts/metal_map.py`` finds the 35 register inputs whose function
+changed, mends each at one pin, and maps the new logic onto 23 free spares
+(*Scatter-correction engine: specification*, Release 1.4 in metal). Five
+mappings led there (R28). The first answered operation 0 wrongly most of the
+time, which the review of the change found (MC-1), and two that were right
+missed setup until the status bits were mended on gates of their own. The
+masks from V7 up are unchanged; M1 to M7 and V1 to V6 change.
+
+================ ================================================================
+Run              Result
+================ ================================================================
+R29              at ``d54c4c5``, from a fresh clone and an empty build folder:
+                 ``make signoff`` rebuilt 1.0 to 1.3 bit for bit and built 1.4
+                 from 1.3's routed database, every own check passed on all five,
+                 SIGNOFF PASS with ``--record`` on 1.4, 1.3 and 1.1; the runs of
+                 1.0 and 1.2 and the release bars of 1.4 had not finished when
+                 the session ended; ``make metal-views`` with the pin map
+                 unchanged
+R28              the mappings A to E; on E, our equivalence check of the routed
+                 netlist against the 1.4 RTL and SIGNOFF PASS (without
+                 ``--record``)
+================ ================================================================
+
+================================ ================ ========================
+Figure (sign-off)                1.3 (R27, R29)   1.4 (R28, R29)
+================================ ================ ========================
+Setup slack at SS / TT / FF      +10.2 / +143.5 / +9.9 / +120.0 / +179.2 ps
+                                 +191.6 ps
+Hold slack at SS / FF            +51.2 / +14.3 ps +51.2 / +14.2 ps
+Shift setup at SS                +510.6 ps        +510.7 ps
+Port skew                        13.0 ps          13.3 ps
+Synthesized cells                33,687           33,130
+Placed cells                     49,043           49,043 (23 spares in use)
+Wire length                      553,199 um       553,760 um
+Power on the busy workload       151.5 mW         151.5 mW
+Static IR drop, worst rail       1.08%            1.08%
+================================ ================ ========================
+
+The synthesized netlist of 1.4 is the reference of the mapping and of the
+equivalence checks; the layout keeps every cell of 1.3. ``make metal-views``
+writes the views of 1.4 into ``build/metal/views/``, with the pin map equal
+to ``doc/pin_map.csv``. *Scatter-correction engine: integration notes*
+(Release 1.4) gives the register changes for software.
 
 Release 1.3
 -----------
@@ -91,7 +151,9 @@ both grades (R20, R22). What the spares cost against 1.2 is -10.6 ps of setup at
 ``make views`` writes the views of 1.3 into ``build/spare/views/``, with the
 spares in the netlist. The metal-only stage (``flow/metal_eco.tcl``, ``make
 metal-eco``) and its trial configuration (``signoff/sce_metal_trial.toml``)
-are part of ``db45939``; later commits add run records and documents only. *Scatter-correction engine: integration notes* (Spare cells
+are part of ``db45939``; release 1.4 replaced the trial configuration with its
+own level. R29 renewed 1.3's record rows from the released layout (layout G,
+rebuilt bit for bit); until then they were those of layout F. *Scatter-correction engine: integration notes* (Spare cells
 and changes in metal only) says how a change in metal only is made.
 
 Release 1.2
@@ -237,3 +299,163 @@ Known limits
 * Three mutants survive in both releases; the test plan argues each is
   equivalent under legal use. Sign-off's draw put no mutant into the count's
   lines, which a hand-made probe of twelve mutants covers (*Test plan*).
+
+Figures by release
+------------------
+
+Every release's figures against the specification, from the runs named in
+the last column (R14 for 1.0, R17 for 1.1, R21 and R22 for 1.2, R27 for 1.3,
+R28 and R29 for 1.4; later runs repeated the figures of the releases they
+rebuilt). The
+README gives the specification and the current release of each grade. The
+SRAMs have typical-only timing views (derated 10%) and no power model beyond
+the specified estimates, so timing, power and IR figures that involve them
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.1 (``d4bab30``)
+     - Release 1.0 (``43ecd45``) where it differs
+     - Release 1.2, 1.25 GHz (``67adfcc``)
+     - Release 1.3, spares (``db45939``)
+     - Release 1.4, metal change (``d54c4c5``)
+     - Run
+   * - Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps
+     - 868 ps (800 ps in 1.2 to 1.4)
+     - slack +31.5 ps (TT +157.1, FF +208.3)
+     - +30.7 ps (TT +156.0)
+     - 800 ps: slack +20.8 ps (TT +131.2, FF +183.3)
+     - 800 ps: slack +10.2 ps (TT +143.5, FF +191.6)
+     - 800 ps: slack +9.9 ps (TT +120.0, FF +179.2)
+     - R17, R14, R21, R27, R28, R29
+   * - Hold at SS and FF, 8 ps
+     - slack >= 0
+     - SS +19.6 ps, FF +6.0 ps
+     - SS +18.4, FF +5.8
+     - SS +35.9 ps, FF +15.2 ps
+     - SS +51.2 ps, FF +14.3 ps
+     - SS +51.2 ps, FF +14.2 ps
+     - R17, R14, R21, R27, R28, R29
+   * - Ring clock and scan shift
+     - 10 ns
+     - shift setup +616.3 ps at SS, hold +6.0 ps at FF
+     - +627.2, +5.8
+     - shift setup +542.5 ps at SS, hold +15.2 ps at FF
+     - shift setup +510.6 ps at SS, hold +14.3 ps at FF
+     - shift setup +510.7 ps at SS, hold +14.2 ps at FF
+     - R17, R14, R21, R27, R28, R29
+   * - Port budgets west / north / east / ring
+     - 304 / 434 / 347 ps / 4.0 ns
+     - met (sign-off ``sdc``, ``slack``), port skew 26.9 ps
+     - 21.6 ps
+     - 281 / 400 / 320 ps / 4.0 ns: met, port skew 13.1 ps
+     - as 1.2: met, port skew 13.0 ps
+     - as 1.2: met, port skew 13.3 ps
+     - R17, R14, R21, R27, R28, R29
+   * - Throughput, cycles between pair results
+     - 4,800
+     - 4,800
+     - 4,800, R28, R29
+     -
+     - 4,800
+     - 4,800
+     - bench ``workload``, R17, R21, R27
+   * - Cycles per complex frame
+     - at most 11,525,000
+     - 11,520,950
+     - 11,521,002, R28, R29
+     -
+     - 11,520,950 (9.22 ms at 800 ps)
+     - 11,520,950 (9.22 ms at 800 ps)
+     - full-frame run, R17, R21, R27
+   * - Coefficient fetch, ring index to lane operand
+     - at most 4 cycles, every bank
+     - 4 edges for all 8 banks and 8 lanes
+     - 4 edges for all 8 banks and 8 lanes, R28, R29
+     -
+     - 4 edges for all 8 banks and 8 lanes
+     - 4 edges for all 8 banks and 8 lanes
+     - own check ``fetch``, R17, R21, R27
+   * - Outline
+     - 1.25:1 at 52% starting utilization
+     - 272.70 x 218.16 um, 55.0% routed
+     - 54.9%
+     - same outline, 55.3% routed
+     - same outline, 55.7% routed
+     - same outline, 55.7% routed
+     - R17, R21, R27, R28, R29
+   * - TSV keep-out
+     - 6% of the outline, centred, centre at a third of the height
+     - the same keep-out, no cells, no M1-M5 wire
+     - 66.7 x 53.4 um, no cells, no M1-M5 wire, R28, R29
+     -
+     - the same keep-out, no cells, no M1-M5 wire
+     - the same keep-out, no cells, no M1-M5 wire
+     - own check ``layout``, R17, R21, R27
+   * - Routing layers
+     - M1-M7 signals, M8-M9 power
+     - as specified, 0 router violations; V7 to M9 those of 1.3
+     - as specified, 0 router violations, R28, R29
+     -
+     - as specified, 0 router violations
+     - as specified, 0 router violations
+     - R17, R21, R27
+   * - Static IR drop, per rail
+     - at most 3%
+     - VDD 0.81%, VSS 0.85% on the busy workload (139.0 mW)
+     - same drop at 138.8 mW
+     - VDD 0.89%, VSS 0.91% at 151.1 mW (macros at 1250/1152)
+     - VDD 1.08%, VSS 0.92% at 151.5 mW
+     - worst rail 1.08% at 151.5 mW
+     - R17, R14, R21, R27, R28, R29
+   * - SLVT share
+     - at most 32% of cells
+     - 11.0%
+     - 10.8%
+     - 10.3%
+     - 8.6%
+     - 8.6%
+     - own check ``vt``, R17, R21, R27, R28, R29
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 judged markers in the sampled windows, LVS clean
+     - 0 judged markers in six draws, LVS clean
+     - 0 judged markers in the sampled windows, LVS clean
+     - 0 judged markers in the sampled windows, LVS clean
+     - 0 judged markers in the sampled windows, LVS clean
+     - R17, R12, R21, R27, R28, R29
+   * - Size
+     - about 50,000 cells (corrected to about 33,000 by trial synthesis)
+     - 33,188 in the patched netlist, 45,057 placed
+     - 32,664 synthesized, 44,497 placed
+     - 33,687 synthesized, 47,130 placed
+     - 33,687 synthesized, 49,043 placed (1,516 spares)
+     - 33,130 synthesized, 49,043 placed (23 spares in use)
+     - R01, R17, R21, R27, R28, R29
+   * - ``SAT_COUNT`` (release 1.1)
+     - per interface, Registers
+     - ten bench runs pass against the model, twelve hand-made mutants caught
+     - absent (0x000C answers BAD_ADDRESS)
+     - as 1.1: ten bench runs pass at 0.8 ns
+     - as 1.1 (same RTL and bench)
+     - as 1.1, with ``CLEAR_COUNTS`` and the revision: eleven bench runs, sixteen hand-made mutants caught
+     - R17, R21, test plan, R28, R29
+   * - ECO (release 1.1)
+     - no 1.0 cell moved, ports, pins, outline and clock tree kept
+     - metal only on 1.3: 0 cells added, removed, resized or moved; 23 spares taken, 34 nets added or rewired, 55 rerouted
+     - 0 moved, 842 added (743 by the synthesis difference), 282 swept, 2,030 nets rerouted, R28, R29
+     -
+     - n/a, built anew; pins as ``doc/pin_map.csv``
+     - 1,516 spare cells; a metal-only trial kept the frozen table
+     - R16, R17, R21, R26
+   * - ``LANES`` = 4
+     - 45 frames/s, every other frame discarded
+     - not built
+     - walk and frame-discard rule pass in RTL simulation (1.0 RTL), R28, R29
+     -
+     - not built
+     - not built
+     - R13

@@ -48,9 +48,19 @@ R27   1.0, 1.1, 1.2, 1.3   44,497;        +30.7;     0          +5.8;     0     
       sign-off (PASS,      45,057;        +31.5;                +6.0;              0;    31,854;
       all), release 1.3,   47,130;        +20.8;                +15.2;             0;    32,019;
       views                49,043         +10.2                 +14.3              0     32,232
+R28   1.4 mappings A to E, 49,043         +9.9       0          +14.2     n/a      0     32,232       r28_metal_change.rst
+      sign-off of E
+      (record missing)
+R29   make signoff: 1.1,   44,497;        +30.7;     0          +5.8;     0        0;    31,792;      r29_make_signoff_1_4.rst
+      1.3, 1.4 PASS; 1.0,  45,057;        +31.5;                +6.0;              0;    31,854;
+      1.2 not finished;    47,130;        +20.8;                +15.2;             0;    32,019;
+      1.4 views            49,043;        +10.2;                +14.3;             0;    32,232;
+                           49,043         +9.9                  +14.2              0     32,232
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
-R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
+R28 and R29 are release 1.4, the change in metal on release 1.3; R29's
+figures for 1.0 and 1.2 are their layouts' figures from R27, since the
+DEFs are the same. R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
 database of R14; R17 signed off both releases in one ``make signoff``. From
 R19 on, runs are of the 1.25 GHz grade (release 1.2, and from R24 release 1.3
 with spare cells) at an 800 ps period;

@@ -128,6 +128,16 @@ frozen table requires. Holding V5 to M7 as well would take a router that
 keeps the old wire of a touched net and routes only its new legs, which the
 stage does not do.
 
+Pictures
+--------
+
+``doc/spare_islands.png`` (``make spare-picture``) shows the 87 spare islands
+of release 1.3 by kind, and ``doc/spare_islands_metal.png`` (``make
+metal-picture``) the same with the 23 spares that the change took in red and
+the wires of the 34 nets that it added or rewired in purple, all in the
+frame control, the register file and the correction stage left of the
+keep-out.
+
 Checks
 ------
 

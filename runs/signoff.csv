@@ -48,19 +48,35 @@ sce_fast,setup_slack_ns,0.020844
 sce_fast,synth_cells,33687
 sce_fast,timed_endpoints,35160
 sce_fast,wire_length_um,554552
+sce_metal,bench_busy_from_ns,251528
+sce_metal,bench_busy_to_ns,283448
+sce_metal,bench_pair_cycles,4800
+sce_metal,cell_area_um2,6798.49
+sce_metal,core_area_um2,58320
+sce_metal,die_area_um2,59492.2
+sce_metal,excepted_endpoints,400
+sce_metal,exceptions,10
+sce_metal,hold_slack_ns,0.014168
+sce_metal,max_delays_ns,0.8
+sce_metal,period_ns,0.8
+sce_metal,power_mw,151.508
+sce_metal,setup_slack_ns,0.009875
+sce_metal,synth_cells,33130
+sce_metal,timed_endpoints,35160
+sce_metal,wire_length_um,553760
 sce_spare,bench_busy_from_ns,251528
 sce_spare,bench_busy_to_ns,283448
 sce_spare,bench_pair_cycles,4800
-sce_spare,cell_area_um2,6813.38
+sce_spare,cell_area_um2,6798.49
 sce_spare,core_area_um2,58320
 sce_spare,die_area_um2,59492.2
 sce_spare,excepted_endpoints,400
 sce_spare,exceptions,10
-sce_spare,hold_slack_ns,0.003648
+sce_spare,hold_slack_ns,0.014255
 sce_spare,max_delays_ns,0.8
 sce_spare,period_ns,0.8
-sce_spare,power_mw,151.542
-sce_spare,setup_slack_ns,0.007674
+sce_spare,power_mw,151.507
+sce_spare,setup_slack_ns,0.010224
 sce_spare,synth_cells,33687
 sce_spare,timed_endpoints,35160
-sce_spare,wire_length_um,552413
+sce_spare,wire_length_um,553199
