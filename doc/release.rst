@@ -11,7 +11,7 @@ and documents unless a release below says otherwise.
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
-1.4          ``9c3ec8d``  1.3 with ``CLEAR_COUNTS`` and the revision in
+1.4          ``d54c4c5``  1.3 with ``CLEAR_COUNTS`` and the revision in
                           ``ID``, made in metal only from 1.3's spares
 1.3          ``db45939``  the 1.25 GHz grade with 1,516 spare cells in its
                           base layers, for later changes in metal only
@@ -52,7 +52,8 @@ changed, mends each at one pin, and maps the new logic onto 23 free spares
 mappings led there (R28). The first answered operation 0 wrongly most of the
 time, which the review of the change found (MC-1), and two that were right
 missed setup until the status bits were mended on gates of their own. The
-masks from V7 up are unchanged; M1 to M7 and V1 to V6 change.
+masks from V7 up are unchanged; M1 to M7 and V1 to V6 change. Later commits
+than ``d54c4c5`` add records and documents only.
 
 ================ ================================================================
 Run              Result
