@@ -58,6 +58,13 @@ than ``d54c4c5`` add records and documents only.
 ================ ================================================================
 Run              Result
 ================ ================================================================
+R30              ``signoff run signoff/sce_metal.toml --release`` on R29's build:
+                 SIGNOFF PASS with nothing open (30 passed, the record's 18
+                 figures equal); ``make signoff`` from a fresh clone of
+                 ``ead4472`` (``d54c4c5`` plus records and documents): the five
+                 DEFs bit for bit those of R29, every own check passed on all
+                 five, SIGNOFF PASS with ``--record`` on all five, the record
+                 unchanged
 R29              at ``d54c4c5``, from a fresh clone and an empty build folder:
                  ``make signoff`` rebuilt 1.0 to 1.3 bit for bit and built 1.4
                  from 1.3's routed database, every own check passed on all five,
@@ -71,7 +78,7 @@ R28              the mappings A to E; on E, our equivalence check of the routed
 ================ ================================================================
 
 ================================ ================ ========================
-Figure (sign-off)                1.3 (R27, R29)   1.4 (R28, R29)
+Figure (sign-off)                1.3 (R27, R29)   1.4 (R28 to R30)
 ================================ ================ ========================
 Setup slack at SS / TT / FF      +10.2 / +143.5 / +9.9 / +120.0 / +179.2 ps
                                  +191.6 ps
@@ -306,7 +313,7 @@ Figures by release
 
 Every release's figures against the specification, from the runs named in
 the last column (R14 for 1.0, R17 for 1.1, R21 and R22 for 1.2, R27 for 1.3,
-R28 and R29 for 1.4; later runs repeated the figures of the releases they
+R28 to R30 for 1.4; later runs repeated the figures of the releases they
 rebuilt). The
 README gives the specification and the current release of each grade. The
 SRAMs have typical-only timing views (derated 10%) and no power model beyond

@@ -56,11 +56,17 @@ R29   make signoff: 1.1,   44,497;        +30.7;     0          +5.8;     0     
       1.2 not finished;    47,130;        +20.8;                +15.2;             0;    32,019;
       1.4 views            49,043;        +10.2;                +14.3;             0;    32,232;
                            49,043         +9.9                  +14.2              0     32,232
+R30   1.4 release bars     49,043         +9.9       0          +14.2     0        0     32,232       r30_release_1_4.rst
+      (PASS); make         44,497;        +30.7;     0          +5.8;     0        0;    31,792;
+      signoff: 1.0 to 1.4  45,057;        +31.5;                +6.0;              0;    31,854;
+      all PASS             47,130;        +20.8;                +15.2;             0;    32,019;
+                           49,043;        +10.2;                +14.3;             0;    32,232;
+                           49,043         +9.9                  +14.2              0     32,232
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
-R28 and R29 are release 1.4, the change in metal on release 1.3; R29's
+R28 to R30 are release 1.4, the change in metal on release 1.3; R29's
 figures for 1.0 and 1.2 are their layouts' figures from R27, since the
-DEFs are the same. R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
+DEFs are the same, and R30 signed those layouts off again. R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
 database of R14; R17 signed off both releases in one ``make signoff``. From
 R19 on, runs are of the 1.25 GHz grade (release 1.2, and from R24 release 1.3
 with spare cells) at an 800 ps period;

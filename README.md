@@ -12,17 +12,18 @@ grades of the same outline and pins: 1.152 GHz and 1.25 GHz.
 
 <img src="doc/layout_metal.png" alt="Routed layout of release 1.4" width="360">
 
-**Status: release 1.4, SIGNOFF PASS; its release bars not yet run.** The
+**Status: release 1.4, SIGNOFF PASS with its release bars.** The
 current release of each grade is 1.1 at 1.152 GHz (commit `d4bab30`) and
 1.4 at 1.25 GHz (commit `d54c4c5`). Release 1.4 is release 1.3 with a clear
 command for the two saturating counts and a revision field in `ID`, made in
 the metal layers alone from 1.3's spare cells, with no cell added, removed,
-resized or moved (R28). `make signoff` at `d54c4c5` rebuilt 1.0 to 1.3 from
-an empty build folder bit for bit, built 1.4 from 1.3's routed database,
-passed every own check on all five layouts, and gave SIGNOFF PASS with
-`--record` on 1.4, 1.3 and 1.1 (R29). Its runs of 1.0 and 1.2, whose layouts
-R27 signed off, and the release bars of 1.4 did not finish before the
-session ended. The pending list is empty. The releases, their figures and
+resized or moved (R28). `make signoff` rebuilt 1.0 to 1.3 from an empty
+build folder bit for bit, built 1.4 from 1.3's routed database, passed
+every own check on all five layouts and gave SIGNOFF PASS with `--record`
+on all five (R30, at `ead4472`, which adds only records and documents to
+`d54c4c5`; R29 at `d54c4c5` had signed off 1.4, 1.3 and 1.1).
+`signoff run signoff/sce_metal.toml --release` passed with nothing open on
+R29's build (R30). The pending list is empty. The releases, their figures and
 their runs are in `doc/release.rst`; the project's tools are listed in
 `tools/README.rst`.
 
@@ -33,7 +34,7 @@ beyond the specified estimates, so timing, power and IR figures that involve
 them are estimates. Where the 1.25 GHz grade's target differs from the
 specification's, the grade's is given with the figure.
 
-| Target | Specification | 1.1, 1.152 GHz (`d4bab30`, R17) | 1.4, 1.25 GHz (`d54c4c5`, R29) |
+| Target | Specification | 1.1, 1.152 GHz (`d4bab30`, R17) | 1.4, 1.25 GHz (`d54c4c5`, R29, R30) |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 26 ps | 868 ps | slack +31.5 ps (TT +157.1, FF +208.3) | 800 ps: slack +9.9 ps (TT +120.0, FF +179.2) |
 | Hold at SS and FF, 8 ps | slack >= 0 | SS +19.6 ps, FF +6.0 ps | SS +51.2 ps, FF +14.2 ps |
@@ -51,7 +52,7 @@ specification's, the grade's is given with the figure.
 | Size | about 50,000 cells (corrected to about 33,000 by trial synthesis) | 33,188 synthesized, 45,057 placed | 33,130 synthesized, 49,043 placed (1,516 spares, 23 of them in use) |
 | Function | per interface | ten bench runs against the model (`SAT_COUNT` added) | eleven bench runs (`CLEAR_COUNTS` and `ID` revision added), also at gate level on both netlists |
 
-Release 1.1's figures are those of R17, repeated by R21, R22, R27 and R29.
+Release 1.1's figures are those of R17, repeated by R21, R22, R27, R29 and R30.
 The figures of 1.0, 1.2 and 1.3 are in `doc/release.rst`, with 1.4's beside
 them.
 
@@ -88,7 +89,6 @@ Open, one line each:
 - 1.4 changes M1 to M7; only V7 to M9 are held, because the router reroutes a touched net whole (R28).
 - The mapping script needs vectors near the change to catch a rare difference; only the equivalence checks prove it (MC-1).
 - The clock tree's mean arrival moved by up to 36 ps between trial layouts (R24), and the reset bound with it.
-- R29's sign-off runs of 1.0 and 1.2 and `signoff run signoff/sce_metal.toml --release` are still to be run.
 
 ## Running it
 
