@@ -226,7 +226,20 @@ ifeq ($(VIEW_BUILD),$(ECO))
 	$(MAKE) spare-views
 	$(MAKE) metal-views
 endif
-view-files: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map
+view-files: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib $(VIEWS)/sce.gds $(VIEWS)/sce_shift.sdc $(VIEWS)/sce_pins.csv check-pin-map check-view-corners
+
+# The fast timing model must carry fast clock-to-output: a model written with
+# several corners loaded takes the slow one, which hides hold misses at the top.
+# A fast model replaced by the slow one must fail.
+.PHONY: check-view-corners check-view-corners-bad
+check-view-corners: $(VIEWS)/sce_ss.lib $(VIEWS)/sce_ff.lib scripts/check_view_corners.py
+	$(PYTHON) scripts/check_view_corners.py --slow $(VIEWS)/sce_ss.lib --fast $(VIEWS)/sce_ff.lib
+check-view-corners-bad: $(VIEWS)/sce_ss.lib scripts/check_view_corners.py
+	@if $(PYTHON) scripts/check_view_corners.py --slow $(VIEWS)/sce_ss.lib --fast $(VIEWS)/sce_ss.lib \
+		> $(VIEWS)/check_view_corners_bad.log 2>&1; then \
+		cat $(VIEWS)/check_view_corners_bad.log; echo "check_view_corners.py passed a slow model as the fast one"; exit 1; fi
+	@grep -m 3 "^FAIL" $(VIEWS)/check_view_corners_bad.log
+	@echo "check_view_corners.py fails on a slow model given as the fast one, as it must"
 $(VIEWS)/sce_pins.csv: $(VIEW_DB) scripts/pin_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_map.py --def $(VIEW_BUILD)/6_final.def --out $@ --summary $(VIEWS)/sce_pins.txt
