@@ -62,6 +62,8 @@ R30   1.4 release bars     49,043         +9.9       0          +14.2     0     
       all PASS             47,130;        +20.8;                +15.2;             0;    32,019;
                            49,043;        +10.2;                +14.3;             0;    32,232;
                            49,043         +9.9                  +14.2              0     32,232
+R31   views of 1.0 to 1.4, 49,043 (1.4)   n/a        n/a        n/a       n/a      n/a   n/a          r31_views_corners.rst
+      fast-model check
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
 R28 to R30 are release 1.4, the change in metal on release 1.3; R29's

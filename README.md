@@ -108,7 +108,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make fast-gds` | release 1.2, the 1.25 GHz grade: synthesis of the patched copy at 800 ps and every stage to GDS in `build/fast` (any stage or check as `make fast-NAME`: `fast-reports`, `fast-own-checks`, `fast-timing-classes`, `fast-gate-skew`) |
 | `make spare-gds` | release 1.3: the grade's stages with the spare stage between placement and the clock tree, in `build/spare` (`spare-reports`, `spare-own-checks` with the spare check, `spare-timing-classes`, and `spare-clocks` for the spare flops' clock arrival) |
 | `make metal-eco` | release 1.4: the 1.4 copy of the sources (`metal-sources`), its synthesis (`metal-synth`), the edit list of `scripts/metal_map.py` (`metal-edits`) and the change in metal only on the routed 1.3 database, in `build/metal` (`metal-gds`, `metal-reports`, `metal-own-checks`, `metal-equivalence`, `metal-layers`, `metal-picture`; `METAL_EDITS=FILE` runs another edit list) |
-| `make views` | the hand-off views of release 1.1 from the ECO database and of releases 1.2, 1.3 and 1.4 (Liberty at 800 ps): GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, each checked against `doc/pin_map.csv` (`VIEW_BUILD=build/sce` for 1.0 alone; `make fast-views`, `spare-views` or `metal-views` for one) |
+| `make views` | the hand-off views of release 1.1 from the ECO database and of releases 1.2, 1.3 and 1.4 (Liberty at 800 ps): GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, each checked against `doc/pin_map.csv`, and each FF timing model checked for fast clock-to-output against the SS one (`VIEW_BUILD=build/sce` for 1.0 alone; `make fast-views`, `spare-views` or `metal-views` for one) |
 | `make ir-vectorless` | a vectorless IR-drop estimate of the 1.0 layout beside sign-off's (`make fast-ir-vectorless` for the grade; R23) |
 | `make gap` | the 1.1 layout timed with the grade's constraints, by class (R19) |
 | `make signoff` | a clean rebuild of 1.0 and its ECO in one lane and of the grade, 1.3 and 1.4 in another; each layout's sign-off run starts when its lane has built it, at most three at a time, then the project's own checks on all five layouts; the DEF hash of each, and the peak memory of each run in `build/signoff/memory.txt` (`SIGNOFF_FLAGS=--record` renews the record) |
