@@ -75,3 +75,12 @@ Not done
 The bad input is the slow model given as the fast one, not a model written
 with both corners loaded; no such model was written. The check compares
 the first table entry only, and reads no setup or hold arc of the inputs.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran from a fresh clone of ``75f1464`` (this record's commit
+before this section) with an empty ``HOME`` and ``build/`` linked to an
+empty folder, alone on the machine: it passed (exit 0) in 435 s, SIGNOFF
+PARTIAL (``--only``, as intended) for the five configurations' early and
+function runs, and the hand-made mutants of the clear command all caught.
