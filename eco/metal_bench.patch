@@ -341,7 +341,7 @@
 +  what = $sformatf("clear seen by the core side in the cycle ending with edge %0d, west_ready high from edge %0d",
 +                   decision_edge, core_ready_edge);
 +  ready_lag = core_ready_edge - decision_edge;
-+  expected = (ready_lag <= 0) ? ST_OK : ST_IN_RESET;
++  expected = (ready_lag < 0) ? ST_OK : ST_IN_RESET;
 +  if (status != expected) fail($sformatf("%s: answered %0d, not %0d", what, status, expected));
 +  granted = (status == ST_OK);
 +  if (granted) shadow_clear();
@@ -390,8 +390,8 @@
 +  command(OP_SKIP, 0, ST_OK);
 +  command(OP_COMMIT_SOURCE, 0, ST_REFUSED);
 +  command(OP_COMMIT_SOURCE, 1, ST_REFUSED);
-+  command(OP_COMMIT_ESTIMATE, 1, ST_OK);
 +  command(OP_COMMIT_ESTIMATE, 1, ST_REFUSED);
++  command(OP_COMMIT_ESTIMATE, 0, ST_REFUSED);
 +  command(OP_SKIP, 1, ST_OK);
 +  reg_write(REG_DROP_COUNT, 32'h0, ST_BAD_ADDRESS);
 +  reg_write(REG_ERROR_COUNT, 32'h0, ST_BAD_ADDRESS);
@@ -529,19 +529,19 @@
 +  west_event(EVENT_SOF);
 +  expect_counts("counts after a discarded frame after the core reset");
 +
-+  // Clears that reach the core side a few cycles either side of the end of a core reset. Both
-+  // answers must be seen, in the first cycle with west_ready high and in the last one before it.
++  // Clears that reach the core side a few cycles either side of the end of a core reset. The link
++  // sees the release one edge after west_ready, so IN_RESET in that first cycle and OK in the next.
 +  outcomes = '{0, 0};
 +  boundary_seen = '{0, 0};
 +  for (int lead = 6; lead >= 0; lead--) begin
 +    clear_at_reset_end(lead, cleared, ready_lag);
 +    outcomes[cleared]++;
-+    if (ready_lag == 0) boundary_seen[0] = 1;
-+    if (ready_lag == 1) boundary_seen[1] = 1;
++    if (ready_lag == -1) boundary_seen[0] = 1;
++    if (ready_lag == 0) boundary_seen[1] = 1;
 +  end
 +  note($sformatf("clears at the end of a core reset: %0d OK, %0d IN_RESET", outcomes[1], outcomes[0]));
 +  if (!boundary_seen[0] || !boundary_seen[1])
-+    fail("no clear reached the core side in the first cycle out of a core reset, or in the last one in it");
++    fail("no clear reached the core side in the first or the second cycle with west_ready high");
 +  west_event(EVENT_SOF);
 +  expect_counts("counts after a discarded frame after the last core reset");
 +  reg_expect(REG_ID, id_value, "ID at the end");

@@ -8,15 +8,15 @@
    localparam logic [1:0] OP_SKIP            = 2'd1;
    localparam logic [1:0] OP_COMMIT_SOURCE   = 2'd2;
    localparam logic [1:0] OP_COMMIT_ESTIMATE = 2'd3;
-@@ -190,6 +191,7 @@
+@@ -200,6 +201,7 @@
    logic skip;
    logic commit_source;
    logic commit_estimate;
 +  logic clear_counts;
  
    assign skip_ok = north_started && !north_waiting && !north_first && !north_numbered;
-   assign commit_source_ok = src_state[cmd_buf] == SRC_FREE && !bin_busy && !bin_sof;
-@@ -200,6 +202,7 @@
+   // A committed estimate takes a newer number than every frame waiting for a buffer,
+@@ -212,6 +214,7 @@
        OP_SKIP: cmd_grant = skip_ok;
        OP_COMMIT_SOURCE: cmd_grant = commit_source_ok;
        OP_COMMIT_ESTIMATE: cmd_grant = commit_estimate_ok;
@@ -24,7 +24,7 @@
        default: cmd_grant = 1'b0;
      endcase
    end
-@@ -207,6 +210,8 @@
+@@ -219,6 +222,8 @@
    assign skip = cmd_valid && cmd_op == OP_SKIP && skip_ok;
    assign commit_source = cmd_valid && cmd_op == OP_COMMIT_SOURCE && commit_source_ok;
    assign commit_estimate = cmd_valid && cmd_op == OP_COMMIT_ESTIMATE && commit_estimate_ok;
@@ -33,7 +33,7 @@
  
    // Engine start: oldest full source, lowest free estimate
    logic [1:0]  src_full;
-@@ -368,7 +373,7 @@
+@@ -380,7 +385,7 @@
    assign error_sum = {1'b0, error_count} + 17'(bin_errors);
  
    always_ff @(posedge clk) begin

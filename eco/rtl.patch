@@ -1,6 +1,6 @@
 --- a/rtl/sce.sv
 +++ b/rtl/sce.sv
-@@ -137,6 +137,7 @@
+@@ -139,6 +139,7 @@
    logic [15:0] error_count;
    logic        pair_done;
    logic        frame_done;
@@ -8,7 +8,7 @@
  
    sce_regs #(
      .LANES (LANES)
-@@ -178,7 +179,8 @@
+@@ -180,7 +181,8 @@
      .drop_count   (drop_count),
      .error_count  (error_count),
      .pair_done    (pair_done),
@@ -18,7 +18,7 @@
    );
  
    // Binning
-@@ -311,7 +313,8 @@
+@@ -313,7 +315,8 @@
      .rd_addr_even (corr_addr_even),
      .rd_addr_odd  (corr_addr_odd),
      .rd_even      (corr_even_data),

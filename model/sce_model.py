@@ -67,9 +67,11 @@ REG_CYCLE = 0x000A
 REG_FRAME_COUNT = 0x000B
 REG_SAT_COUNT = 0x000C
 ID_BASE = 0x5CE00000
-RELEASES = ('1.0', '1.1', '1.2', '1.3', '1.4')
+RELEASES = ('1.0', '1.1', '1.2', '1.3', '1.4', '1.5', '1.6')
 # ID bits 15..8: 1 from release 1.4 on, 0 before
-REVISIONS = {'1.0': 0, '1.1': 0, '1.2': 0, '1.3': 0, '1.4': 1}
+REVISIONS = {'1.0': 0, '1.1': 0, '1.2': 0, '1.3': 0, '1.4': 1, '1.5': 0, '1.6': 1}
+# Releases that refuse COMMIT_ESTIMATE while an accepted frame waits for an estimate buffer
+ESTIMATE_ORDER_RELEASES = ('1.5', '1.6')
 
 # SAT_COUNT holds at most every sample of a frame, I and Q apart
 SAT_COUNT_BITS = 20
@@ -845,6 +847,10 @@ class FrameFlow:
     that west_sof() or west_malformed() before command(0), and an event at
     edge C + 1 or later after it.
 
+    Releases '1.5' and '1.6' have the functions of '1.1' and '1.4', and
+    refuse COMMIT_ESTIMATE while a source buffer is filling or full, so that
+    no accepted frame is left without an estimate buffer.
+
     Memory contents are followed in ``memory``: west_frame_done() takes the
     binned grid, and engine_done() computes the estimate from the source
     buffer and the kernel banks when both are known.
@@ -1112,6 +1118,9 @@ class FrameFlow:
     def commit_estimate(self, buffer):
         """COMMIT_ESTIMATE command on estimate buffer 0 or 1: 'OK' or 'REFUSED'."""
         if self.estimate_state[buffer] != ESTIMATE_FREE:
+            return 'REFUSED'
+        if self.release in ESTIMATE_ORDER_RELEASES and any(
+                state in (SOURCE_FILLING, SOURCE_FULL) for state in self.source_state):
             return 'REFUSED'
         sequence = self.west_sequence
         self.west_sequence += 1

@@ -59,10 +59,12 @@ module sce #(
     .rst_n_out (ring_side_rst_n)
   );
 
-  // The core side of the ring crossing is reset with the ring
+  // The core side of the ring crossing leaves reset only after the ring side has,
+  // with its request cleared at a ring_clk edge, so that a pulse too short for
+  // ring_clk cannot present a stale request to the freshly reset link
   sce_reset_sync u_link_reset (
     .clk       (clk),
-    .rst_n_in  (ring_rst_n),
+    .rst_n_in  (ring_side_rst_n),
     .rst_n_out (link_rst_n)
   );
 

@@ -386,7 +386,9 @@ module sce_bin (
   end
 
   // Checks
-  window_only_when_idle: assert property (@(posedge clk) rst !== 1'b0 || !win_en || (!busy && !sof));
+  // A window access is carried out in the cycle after its grant, so a west_sof may
+  // arrive with it; binning touches the row sums only from a bin's eighth pixel on
+  window_only_when_idle: assert property (@(posedge clk) rst !== 1'b0 || !win_en || !busy);
 
   no_rowsum_hazard: assert property (@(posedge clk)
     rst !== 1'b0 || !(rowsum_rd_en && rowsum_wr_en) || rowsum_rd_addr != rowsum_wr_addr);

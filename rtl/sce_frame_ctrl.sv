@@ -155,6 +155,16 @@ module sce_frame_ctrl #(
   assign bin_accept = bin_sof && enable && |src_free_for_sof && !lanes_block;
   assign bin_accept_buf = !src_free_for_sof[0];
 
+  // Binning takes the frame: an accepted west_sof that is not itself malformed
+  logic bin_take;
+  logic src_waiting;
+
+  assign bin_take = bin_accept && !bin_sof_bad;
+
+  // Accepted frames still waiting for an estimate buffer
+  assign src_waiting = src_state[0] == SRC_FILLING || src_state[0] == SRC_FULL
+                    || src_state[1] == SRC_FILLING || src_state[1] == SRC_FULL || bin_take;
+
   // Next north frame
   logic       north_started;
   logic [1:0] src_match;
@@ -192,8 +202,10 @@ module sce_frame_ctrl #(
   logic commit_estimate;
 
   assign skip_ok = north_started && !north_waiting && !north_first && !north_numbered;
-  assign commit_source_ok = src_state[cmd_buf] == SRC_FREE && !bin_busy && !bin_sof;
-  assign commit_estimate_ok = est_state[cmd_buf] == EST_FREE;
+  // A committed estimate takes a newer number than every frame waiting for a buffer,
+  // so it is refused while one waits, or both buffers could go to newer frames
+  assign commit_source_ok = src_state[cmd_buf] == SRC_FREE && !bin_busy && !bin_take;
+  assign commit_estimate_ok = est_state[cmd_buf] == EST_FREE && !src_waiting;
 
   always_comb begin
     case (cmd_op)
@@ -272,13 +284,13 @@ module sce_frame_ctrl #(
     if (bin_done) begin
       src_state_next[bin_done_buf] = SRC_FULL;
     end
-    if (bin_accept && !bin_sof_bad) begin
+    if (bin_take) begin
       src_state_next[bin_accept_buf] = SRC_FILLING;
       src_seq_next[bin_accept_buf] = west_seq;
     end
     if (commit_source) begin
       src_state_next[cmd_buf] = SRC_FULL;
-      src_seq_next[cmd_buf] = west_seq;
+      src_seq_next[cmd_buf] = bin_sof ? west_seq_one : west_seq;
     end
     if (eng_start) begin
       src_state_next[start_src] = SRC_COMPUTING;
@@ -396,7 +408,7 @@ module sce_frame_ctrl #(
 
   always_comb begin
     if (window_src) begin
-      window_allowed = src_state[win_macro[1]] == SRC_FREE && !bin_busy && !bin_sof;
+      window_allowed = src_state[win_macro[1]] == SRC_FREE && !bin_busy && !bin_take;
     end else if (window_est) begin
       window_allowed = (window_est_state == EST_FREE || window_est_state == EST_COMPLETE)
                     && !engine_run && !eng_busy && !eng_start
@@ -404,7 +416,7 @@ module sce_frame_ctrl #(
     end else if (window_kernel) begin
       window_allowed = !engine_run && !eng_busy && !eng_start;
     end else begin
-      window_allowed = !bin_busy && !bin_sof;
+      window_allowed = !bin_busy && !bin_take;
     end
   end
 

@@ -2,7 +2,7 @@
 // forwards packets one cycle after they arrive, takes the packets addressed to
 // it and inserts its response between forwarded packets. A request crosses to
 // clk by a four-phase handshake whose data is held while the request is high.
-// The core side is reset with the ring and answers for a core in reset itself.
+// The core side is reset with the ring side and answers for a core in reset itself.
 module sce_ring_node (
   // ring side
   input  logic        ring_clk,
@@ -204,12 +204,15 @@ module sce_ring_node (
 
   // -------------------------------------------------------------------- clk
 
-  localparam logic [1:0] LINK_IDLE = 2'd0;
-  localparam logic [1:0] LINK_WAIT = 2'd1;
-  localparam logic [1:0] LINK_ACK  = 2'd2;
+  // LINK_ACK is the only state with bit 2 set, and that bit is the acknowledge
+  localparam logic [2:0] LINK_IDLE = 3'b000;
+  localparam logic [2:0] LINK_WAIT = 3'b001;
+  localparam logic [2:0] LINK_DONE = 3'b011;
+  localparam logic [2:0] LINK_ACK  = 3'b100;
 
-  logic [1:0] link_state;
+  logic [2:0] link_state;
   logic       request_synced;
+  logic       core_in_reset;
 
   sce_sync2 u_request_sync (
     .clk (clk),
@@ -218,58 +221,73 @@ module sce_ring_node (
     .q   (request_synced)
   );
 
+  // The core reset asserts at any moment, so the link samples it once in its own
+  // reset domain and decides only on that sample
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= core_rst;
+    end
+  end
+
   // Request data is captured by the register file under acc_valid
-  assign acc_valid = link_state == LINK_IDLE && request_synced && !core_rst;
+  assign acc_valid = link_state == LINK_IDLE && request_synced && !core_in_reset;
   assign acc_cmd = request_cmd;
   assign acc_addr = request_addr;
   assign acc_wdata = request_data;
 
-  // A core reset during the access aborts it, and a late completion is ignored
-  logic link_answer;
+  // A core reset during the access aborts it, and a late completion is ignored. The
+  // completion waits a cycle in LINK_DONE, so that a reset asserted in the execution
+  // cycle, which the sample shows one edge later, still aborts it.
+  logic link_abort;
+  logic link_complete;
 
-  assign link_answer = (link_state == LINK_IDLE && request_synced && core_rst)
-                    || (link_state == LINK_WAIT && (core_rst || acc_done));
+  assign link_abort = core_in_reset && (link_state == LINK_WAIT || link_state == LINK_DONE
+                                        || (link_state == LINK_IDLE && request_synced));
+  assign link_complete = link_state == LINK_WAIT && !core_in_reset && acc_done;
 
   always_ff @(posedge clk) begin
     if (link_rst) begin
       link_state <= LINK_IDLE;
-      ack <= 1'b0;
     end else begin
       case (link_state)
         LINK_IDLE: begin
-          if (link_answer) begin
+          if (link_abort) begin
             link_state <= LINK_ACK;
-            ack <= 1'b1;
           end else if (request_synced) begin
             link_state <= LINK_WAIT;
           end
         end
         LINK_WAIT: begin
-          if (link_answer) begin
+          if (link_abort) begin
             link_state <= LINK_ACK;
-            ack <= 1'b1;
+          end else if (link_complete) begin
+            link_state <= LINK_DONE;
           end
+        end
+        LINK_DONE: begin
+          link_state <= LINK_ACK;
         end
         default: begin
           if (!request_synced) begin
             link_state <= LINK_IDLE;
-            ack <= 1'b0;
           end
         end
       endcase
     end
   end
 
+  assign ack = link_state[2];
+
   // Response held while ack is high
   always_ff @(posedge clk) begin
-    if (link_answer) begin
-      if (core_rst) begin
-        link_status <= link_state == LINK_IDLE ? STATUS_IN_RESET : STATUS_ABORTED;
-        link_rdata <= 32'h0000_0000;
-      end else begin
-        link_status <= acc_status;
-        link_rdata <= acc_rdata;
-      end
+    if (link_abort) begin
+      link_status <= link_state == LINK_IDLE ? STATUS_IN_RESET : STATUS_ABORTED;
+      link_rdata <= 32'h0000_0000;
+    end else if (link_complete) begin
+      link_status <= acc_status;
+      link_rdata <= acc_rdata;
     end
   end
 

@@ -45,18 +45,20 @@ class Revision(unittest.TestCase):
             self.assertEqual(m.FrameFlow(4, release=release).id_value(), 0x5CE00004)
         self.assertEqual(m.FrameFlow(release='1.4').access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00108))
         self.assertEqual(m.FrameFlow(4, release='1.4').access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00104))
+        self.assertEqual(m.FrameFlow(release='1.5').access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00008))
+        self.assertEqual(m.FrameFlow(release='1.6').access(m.CMD_REG_READ, m.REG_ID), (m.OK, 0x5CE00108))
         self.assertEqual(m.FrameFlow().id_value(), 0x5CE00008)
         with self.assertRaises(ValueError):
-            m.FrameFlow(release='1.5')
+            m.FrameFlow(release='1.7')
 
     def test_telling_releases_apart(self):
-        # ID bits 15..8 at 1 is release 1.4; with 0, SAT_COUNT answers OK from 1.1 on
+        # ID bits 15..8 at 1 is release 1.4 or 1.6; with 0, SAT_COUNT answers OK from 1.1 on
         for release in m.RELEASES:
             flow = m.FrameFlow(release=release)
             revision = (flow.access(m.CMD_REG_READ, m.REG_ID)[1] >> 8) & 0xFF
             sat = flow.access(m.CMD_REG_READ, m.REG_SAT_COUNT)[0]
-            told = '1.4' if revision == 1 else ('1.0' if sat == m.BAD_ADDRESS else '1.1 to 1.3')
-            self.assertEqual(told, {'1.0': '1.0', '1.4': '1.4'}.get(release, '1.1 to 1.3'))
+            told = '1.4 or 1.6' if revision == 1 else ('1.0' if sat == m.BAD_ADDRESS else '1.1 to 1.3 or 1.5')
+            self.assertEqual(told, {'1.0': '1.0', '1.4': '1.4 or 1.6', '1.6': '1.4 or 1.6'}.get(release, '1.1 to 1.3 or 1.5'))
 
 
 class EarlierReleases(unittest.TestCase):
