@@ -52,14 +52,14 @@ sources.VSS = [["M9", 7.350, 40.230], ["M9", 11.350, 40.230], ["M9", 15.350, 40.
 # Clock-domain crossings between the ring node (ring_clk) and the register file (clk)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request", "u_ring.ack"]
-reason = "four-phase handshake of the ring node: the request level crosses to clk and the acknowledge level back to ring_clk, each through a two-flop synchronizer"
+from = ["u_ring.request", "u_ring.link_state[2]"]
+reason = "four-phase handshake of the ring node: the request level crosses to clk and the acknowledge level, the state bit that only LINK_ACK sets, back to ring_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.request_cmd", "u_ring.request_addr", "u_ring.request_data"]
 to = ["u_regs.req_cmd", "u_regs.req_addr", "u_regs.req_wdata"]
-reason = "the request fields are written before the request rises and held while it is high; the register file captures them through a clock gate enabled by the synchronized request"
+reason = "the request fields are held while the request is high; request_data[7:0] is written at the ring_clk edge at which the request rises, and the register file captures the fields through a clock gate enabled by the synchronized request, at least two clk edges after the first synchronizer stage can see the request, with the data path bounded to one clk period"
 
 [[crossing]]
 scheme = "qualified"
@@ -78,6 +78,13 @@ reason = "the core reset, released through its own synchronizer in clk"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.meta", "u_ring_reset.rst_n_out", "u_link_reset.meta", "u_link_reset.rst_n_out"]
+to = ["u_ring_reset.meta", "u_ring_reset.rst_n_out"]
 modes = ["func"]
-reason = "the ring reset, released through one synchronizer in ring_clk and one in clk for the core side of the handshake"
+reason = "the ring reset, released through its own synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.rst_n_out"]
+to = ["u_link_reset.meta", "u_link_reset.rst_n_out"]
+modes = ["func"]
+reason = "the core side of the handshake is reset from the ring side's synchronized reset, released through a synchronizer in clk, so that it leaves reset only after the ring side has cleared its request at a ring_clk edge"

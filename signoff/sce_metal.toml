@@ -60,7 +60,7 @@ reason = "four-phase handshake of the ring node: the request level crosses to cl
 scheme = "qualified"
 from = ["u_ring.request_cmd", "u_ring.request_addr", "u_ring.request_data"]
 to = ["u_regs.req_cmd", "u_regs.req_addr", "u_regs.req_wdata"]
-reason = "the request fields are written before the request rises and held while it is high; the register file captures them through a clock gate enabled by the synchronized request"
+reason = "the request fields are held while the request is high; request_data[7:0] is written at the ring_clk edge at which the request rises, and the register file captures the fields through a clock gate enabled by the synchronized request, at least two clk edges after the first synchronizer stage can see the request, with the data path bounded to one clk period"
 
 [[crossing]]
 scheme = "qualified"

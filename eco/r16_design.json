@@ -1,25 +1,25 @@
 {
   "top": "sce",
   "files": [
-    "build/eco/src/rtl/sce_clock_gate.sv",
-    "build/eco/src/rtl/sce_sync2.sv",
-    "build/eco/src/rtl/sce_reset_sync.sv",
-    "build/eco/src/rtl/sce_sram_256x256.sv",
-    "build/eco/src/rtl/sce_sram_256x32.sv",
-    "build/eco/src/rtl/sce_regfile_128x64.sv",
-    "build/eco/src/rtl/sce_kernel_bank.sv",
-    "build/eco/src/rtl/sce_crossbar.sv",
-    "build/eco/src/rtl/sce_mac_lane.sv",
-    "build/eco/src/rtl/sce_source_unpack.sv",
-    "build/eco/src/rtl/sce_sequencer.sv",
-    "build/eco/src/rtl/sce_blend.sv",
-    "build/eco/src/rtl/sce_engine.sv",
-    "build/eco/src/rtl/sce_bin.sv",
-    "build/eco/src/rtl/sce_correct.sv",
-    "build/eco/src/rtl/sce_frame_ctrl.sv",
-    "build/eco/src/rtl/sce_ring_node.sv",
-    "build/eco/src/rtl/sce_regs.sv",
-    "build/eco/src/rtl/sce.sv"
+    "build/metal/src/rtl/sce_clock_gate.sv",
+    "build/metal/src/rtl/sce_sync2.sv",
+    "build/metal/src/rtl/sce_reset_sync.sv",
+    "build/metal/src/rtl/sce_sram_256x256.sv",
+    "build/metal/src/rtl/sce_sram_256x32.sv",
+    "build/metal/src/rtl/sce_regfile_128x64.sv",
+    "build/metal/src/rtl/sce_kernel_bank.sv",
+    "build/metal/src/rtl/sce_crossbar.sv",
+    "build/metal/src/rtl/sce_mac_lane.sv",
+    "build/metal/src/rtl/sce_source_unpack.sv",
+    "build/metal/src/rtl/sce_sequencer.sv",
+    "build/metal/src/rtl/sce_blend.sv",
+    "build/metal/src/rtl/sce_engine.sv",
+    "build/metal/src/rtl/sce_bin.sv",
+    "build/metal/src/rtl/sce_correct.sv",
+    "build/metal/src/rtl/sce_frame_ctrl.sv",
+    "build/metal/src/rtl/sce_ring_node.sv",
+    "build/metal/src/rtl/sce_regs.sv",
+    "build/metal/src/rtl/sce.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,10 +49,10 @@
   "bench": {
     "top": "sce_tb",
     "files": [
-      "build/eco/src/tb/sce_tb.sv"
+      "build/metal/src/tb/sce_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "build/metal/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -69,7 +69,9 @@
       "+test=frame_boundary",
       "+test=workload",
       "+test=ring",
-      "+test=sat_count"
+      "+test=sat_count",
+      "+test=clear_counts",
+      "+test=rules"
     ]
   },
   "spec": "doc/plan.rst",
