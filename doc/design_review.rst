@@ -630,3 +630,108 @@ were made in later mappings of R28, and the runs are those of R28 and R29.
        effect, but bits 3 and 2 have none either.
      - The specification says bits 31..2.
      - ``clear_counts`` (writes 0xFFFF_FFEC)
+
+Faults of the frame control and the ring crossing
+-------------------------------------------------
+
+Five faults of the 1.0 RTL, carried by every release up to 1.4, were found
+by running the block against its documents and by reading the ring
+crossing. They are mended in the RTL that releases 1.5 and 1.6 are built
+from. The run ``rules`` of the testbench (*Scatter-correction engine: test
+plan*, Frame and reset rules) holds a case for each fault that a simulation
+can show, and fails on the RTL before the mends (R32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RF-1
+     - serious
+     - A ``ring_rst_n`` pulse shorter than a ``ring_clk`` period, near the
+       last byte of a ``REG_WRITE`` of ``SKIP``, made the access execute twice
+       (``SEQUENCE`` 0x0002_0002), and about one pulse in twenty near a
+       ``MEM_WRITE`` left the link waiting for good. The core side of the
+       crossing left reset through a ``clk`` synchronizer fed from the
+       ``ring_rst_n`` port, two ``clk`` edges after the pulse, while the ring
+       side clears its request only at a ``ring_clk`` edge, so the new link
+       took the old request again.
+     - The core side's reset synchronizer is fed from the ring side's
+       synchronized reset, so it leaves reset only after the ring side has
+       cleared its request. The reset crossing entry of each sign-off
+       configuration names that path.
+     - ``rules``, case ``ring_reset_pulse``; sign-off ``crossings``
+   * - RF-2
+     - serious
+     - ``link_state``, ``ack``, ``link_status`` and ``link_rdata`` took the
+       core's synchronized reset as data in their next state, although it
+       asserts at any moment and does not reset them. A reset falling in the
+       set-up or hold window of an edge could split them: a state with the
+       acknowledge low hangs the ring until a ring reset, and a split status
+       answers OK for an access that never ran.
+     - The link samples the core reset in one ``clk`` flop
+       (``core_in_reset``, reset with the link) and decides only on that
+       sample. The acknowledge is bit 2 of ``link_state``, set in
+       ``LINK_ACK`` alone. A completed access waits one cycle in
+       ``LINK_DONE``, so that a reset asserted in its execution cycle, which
+       the sample shows one edge later, still answers ``ABORTED``.
+     - No two-state simulation can show a split: the simulator resolves
+       every sample to one value, so no test of ours covers it. The RTL
+       shows that no flop of the link reads the core reset but
+       ``core_in_reset``; no structural check of the netlist is run.
+   * - RF-3
+     - serious
+     - Two ``COMMIT_ESTIMATE`` commands granted while a frame was binned gave
+       both estimate buffers newer numbers than that frame. The engine then
+       had no buffer for it, every later north frame waited, and only
+       ``rst_n`` left the state (``STATUS`` 0x0A2).
+     - ``COMMIT_ESTIMATE`` is refused while a source buffer is filling or
+       full, or binning takes a frame in the same cycle. A committed
+       estimate is newer than every waiting frame, so none is left without
+       a buffer.
+     - ``rules``, case ``commit_estimate_order``; ``clear_counts`` (its
+       commits while a frame is received are now refused)
+   * - RF-4
+     - minor
+     - A ``COMMIT_SOURCE`` executed in the cycle of a discarded ``west_sof``
+       was refused, and source and row-sum window accesses in that cycle
+       were BUSY, because the frame control tested ``west_sof`` rather than
+       whether binning takes the frame.
+     - The commit and the window test whether binning takes the frame. A
+       commit granted beside a discarded sof takes the number after the
+       sof's, as ``COMMIT_ESTIMATE`` does.
+     - ``rules``, case ``commit_source_sof``
+   * - RF-5
+     - minor
+     - The assertion ``window_only_when_idle`` stopped a simulation on a
+       legal row-sum write followed by a ``west_sof`` at edge C: the window
+       carries out an access in the cycle after its grant, and the assertion
+       asked for no sof in that cycle.
+     - The assertion asks for what the design needs there, binning not
+       busy. Binning uses the row sums only from a bin's eighth pixel on.
+     - ``rules``, case ``rowsum_window_sof``
+   * - RF-6
+     - minor
+     - The reason of the crossing of ``request_cmd``, ``request_addr`` and
+       ``request_data`` said that the fields are written before the request
+       rises, but ``request_data[7:0]`` is written at the same edge.
+     - The reason now says why the crossing holds: the register file
+       captures the fields at least two ``clk`` edges after the first
+       synchronizer stage can see the request, on a path bounded to one core
+       period.
+     - sign-off ``crossings``
+   * - RF-7
+     - note
+     - The link's sample of the core reset moves two outcomes by one cycle.
+       A request that its core side first sees in the first cycle with
+       ``west_ready`` high after a core reset is answered IN_RESET, and one
+       first seen in the cycle in which the reset asserts is answered
+       ABORTED, where the earlier RTL answered OK and IN_RESET. Neither has
+       an effect in the core.
+     - The interface states the new boundary, and ``clear_counts`` sweeps
+       it.
+     - ``clear_counts``, ``resets``

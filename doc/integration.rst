@@ -11,8 +11,9 @@ runs table that made them.
 Hand-off views
 --------------
 
-``make views`` builds every view from the closed routed database into
-``build/sce/views/``:
+``make views`` builds every view from the closed routed database of each
+current release, into ``build/r15/views/`` for release 1.5 (1.152 GHz) and
+``build/r16/views/`` for release 1.6 (1.25 GHz):
 
 =================== =============================================================
 View                Contents
@@ -104,9 +105,9 @@ Clocks
 (100 MHz) the ring node. The two are asynchronous, and every crossing between
 them is synchronized inside the block. The port budgets count from the mean
 clock arrival at the block's registers, so the top must balance its clock
-tree to the block's insertion delay: in release 1.1, 287 ps for ``clk`` and
-107 ps for ``ring_clk`` at SS (175 and 64 ps at FF), from the ``clk`` and
-``ring_clk`` pins (R17; 1.0 reads 1 ps less, R14). The Liberty models
+tree to the block's insertion delay: in release 1.5, 300 ps for ``clk`` and
+107 ps for ``ring_clk`` at SS (177 and 63 ps at FF), from the ``clk`` and
+``ring_clk`` pins (R32). The Liberty models
 include that latency in their arcs.
 
 Resets and software order
@@ -114,14 +115,16 @@ Resets and software order
 
 Both resets are active low, may be asserted at any time without a clock, and
 are released inside the block through two-flop synchronizers. Either may be
-used alone.
+used alone. A pulse of any width resets its whole domain, and the ring reset
+also the core side of the ring crossing.
 
 ``rst_n`` resets the core: every register, the frame flow and ``CTRL``
 (ENABLE, BYPASS and NORTH_EN clear). The macros keep their contents, but
 the block treats every buffer as free. An access in flight is answered
 ABORTED, and one that arrives during the reset IN_RESET. After ``rst_n``:
 
-1. Read ``ID`` (0x5CE00008 with eight lanes, 0x5CE00108 in release 1.4).
+1. Read ``ID`` (0x5CE00008 with eight lanes, 0x5CE00108 in releases 1.4 and
+   1.6).
 2. Load or reload the kernels through the access window (macros 8 to 15, one
    32-bit write a word).
 3. Stop the correction pass DMA and restart it at a frame's first pixel,
@@ -130,15 +133,18 @@ ABORTED, and one that arrives during the reset IN_RESET. After ``rst_n``:
 
 ``ring_rst_n`` resets the ring node and the core side of the crossing. The
 core keeps working, and an access in flight is dropped without a response.
-After ``ring_rst_n``, software repeats the access that had no answer, once it
-has read back the state that the access would have changed.
+It takes effect once or not at all, by the eighth ``clk`` edge after
+``ring_rst_n`` falls. After ``ring_rst_n``, software repeats the access that
+had no answer, once it has read back the state that the access would have
+changed.
 
 At power-up, release ``ring_rst_n`` and ``rst_n`` in either order and follow
 the ``rst_n`` steps. To change kernels in operation, clear ENABLE, wait
-until ``STATUS`` shows the engine idle (bit 9 low), load, and set ENABLE
-again. Frames already binned are computed before the engine goes idle.
-Frames that arrive while ENABLE is clear keep their place in the north order
-and pass the correction pass unchanged.
+until ``STATUS`` bits 3..0, 8 and 9 all read 0 (both source buffers free,
+binning and the engine idle), load, and set ENABLE again. A frame binned
+before the disable waits for a free estimate buffer, so the correction pass
+must go on meanwhile. Frames that arrive while ENABLE is clear keep their
+place in the north order and pass the correction pass unchanged.
 
 Release 1.1 adds ``SAT_COUNT`` (0x000C), the samples that the correction of
 the last north frame clipped. Read 0x000C once after reset to tell the
@@ -153,10 +159,12 @@ Correction-pass DMA
 The SoC returns each first-pass frame on the north port, in the order the
 west port received them, as 153,600 transfers of two pixels. A frame that
 the SoC will not return must be skipped with the ``SKIP`` command before its
-north turn comes, or the north order waits for it. The north order must not
-fall 65,536 frames behind the west order, because sequence numbers are 16
-bits. ``north_ready`` stays low while NORTH_EN is clear and whenever
-``east_ready`` stops the output.
+north turn comes, or the north order waits for it. To skip a frame whose
+estimate is still being computed, clear NORTH_EN, wait until ``STATUS``
+shows its estimate complete, ``SKIP``, and set NORTH_EN again. The north
+order must not fall 65,536 frames behind the west order, because sequence
+numbers are 16 bits. ``north_ready`` stays low while NORTH_EN is clear and
+while nine transfers wait for ``east_ready``.
 
 Register ring
 -------------
@@ -176,18 +184,18 @@ placement: chains 0 to 6 hold the core flops, on ``clk``, and chain 7 the
 ring-domain flops, on ``ring_clk``. No chain mixes domains or ends on a
 synchronizer's first stage. Scan flops invert (ASAP7's scan flop has only
 QN), so a chain of an odd number of flops gives its input inverted. In
-release 1.1 chains 0, 1 and 3 to 6 hold 1,040 or 1,041 flops, chain 2 holds
-1,092, since the 50 registers of the saturation count joined it, and chain 7
-holds 113 (in 1.0 chains 0 to 6 hold 1,040 to 1,042). ``make own-checks``
+release 1.5 chains 0 to 6 hold 1,047 to 1,050 flops and chain 7 holds 113
+(in 1.6, 1,047 to 1,049 and 113). ``make own-checks``
 flushes every chain in simulation of the routed netlist and prints each
 chain's length and polarity. Shift runs both clocks
 at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
 every clock gate and holds the macros' chip enables off. The six reset
 synchronizer flops are not on a chain. In functional mode both test inputs
-must be tied low. The scan inputs have the least hold slack of the block:
-+6.0 ps at FF in release 1.1 (+5.8 ps in 1.0) from ``scan_in[3]`` to its
-chain's first flop with an external minimum delay of 0 (R17, R14), so a
-scan input must change no earlier than the block's mean clock arrival.
+must be tied low. The scan inputs have the least hold slack of the block at
+FF, with an external minimum delay of 0: +9.4 ps in release 1.5 from
+``scan_in[3]`` and +5.1 ps in 1.6 from ``scan_in[5]``, each to its chain's
+first flop (R32), so a scan input must change no earlier than the block's
+mean clock arrival.
 
 Figures that rest on abstract or typical views
 ----------------------------------------------
@@ -204,62 +212,48 @@ LEF abstract, a typical-only Liberty view and no layout, so:
 Every such figure is an estimate until the real memories' views replace
 these.
 
-The 1.25 GHz grade (release 1.2)
---------------------------------
+The 1.25 GHz grade
+------------------
 
-Release 1.2 is the same function as release 1.1 (with ``SAT_COUNT``), built
-anew for a core clock of 800 ps. It has the outline, keep-out, pins, supply
-straps and bump plan of 1.0 and 1.1: its floorplan puts every pin where
-``doc/pin_map.csv`` has it, and the pin map of its views equals that file, so
-the SoC can take either grade in the same slot. ``make fast-views`` writes
-its views into ``build/fast/views/``, with the Liberty models timed at 800 ps.
+Release 1.6 is the 1.25 GHz grade, built for a core clock of 800 ps. It has
+the outline, keep-out, pins, supply straps and bump plan of release 1.5: its
+floorplan puts every pin where ``doc/pin_map.csv`` has it, and the pin map of
+its views equals that file, so the SoC can take either grade in the same
+slot. Its function is that of 1.5 with ``CLEAR_COUNTS`` and the revision in
+``ID``.
 
 What differs for the top:
 
 ======================================= ================== ==================
-Item                                    1.1 (1.152 GHz)    1.2 (1.25 GHz)
+Item                                    1.5 (1.152 GHz)    1.6 (1.25 GHz)
 ======================================= ================== ==================
 ``clk`` period                          868 ps             800 ps
 West inputs and ``west_ready``          304 ps             281 ps
 North inputs and ``north_ready``        434 ps             400 ps
 East outputs and ``east_ready``         347 ps             320 ps
 Other inputs and outputs                434 ps             400 ps
-``clk`` insertion delay, SS / FF        287 / 175 ps       266 / 162 ps
-``ring_clk`` insertion delay, SS / FF   107 / 64 ps        108 / 64 ps
-Power on the busy workload (TT)         139.0 mW           151.1 mW
-Static IR drop, VDD / VSS               0.81% / 0.85%      0.89% / 0.91%
-Least FF hold slack                     +6.0 ps, scan in   +15.2 ps, into est_mem0
+``clk`` insertion delay, SS / FF        300 / 177 ps       295 / 173 ps
+``ring_clk`` insertion delay, SS / FF   107 / 63 ps        108 / 64 ps
+Power on the busy workload (TT)         138.7 mW           151.4 mW
+Static IR drop, worst rail              0.93%              0.93%
+Least FF hold slack                     +9.4 ps, scan in   +5.1 ps, scan in
+Spare cells                             none               1,491
 ======================================= ================== ==================
 
 The external delays are the budgets that the block leaves to its
 neighbours: at 800 ps the front end, the DMA and depth unwrapping must deliver
-23, 34 and 27 ps sooner than at 1.152 GHz. The insertion delay of the grade is
-21 ps shorter, so a top that holds both grades in one slot must balance its
-tree to the grade it places. Figures of the grade are from R21. Its scan
-chains 0 to 6 hold 1,047 to 1,049 flops and chain 7 holds 113.
+23, 34 and 27 ps sooner than at 1.152 GHz. The insertion delays of the two
+grades differ by 5 ps at SS, so a top that holds both grades in one slot must
+balance its tree to the grade it places. Figures are from R32.
 
-Spare cells and changes in metal only (release 1.3)
----------------------------------------------------
+Spare cells and changes in metal only
+-------------------------------------
 
-Release 1.3 is release 1.2 with 1,516 spare cells in its base layers. Its
-function, pins (``doc/pin_map.csv``), outline, keep-out, supply straps, bump
-plan and port budgets are those of 1.2, so the top takes it in the same slot.
-``make spare-views`` writes its views into ``build/spare/views/``, with the
-Liberty models timed at 800 ps and the spares in the netlist.
+Release 1.6 carries 1,491 spare cells in its base layers, placed by the spare
+stage of release 1.3 after detailed placement. ``make views`` puts them in
+the netlist of its views.
 
-What differs for the top:
-
-======================================= ================== ==================
-Item                                    1.2                1.3
-======================================= ================== ==================
-``clk`` insertion delay, SS / FF        266 / 162 ps       284 / 172 ps
-``ring_clk`` insertion delay, SS / FF   108 / 64 ps        110 / 64 ps
-Power on the busy workload (TT)         151.1 mW           151.5 mW
-Static IR drop, VDD / VSS               0.89% / 0.91%      1.08% / 0.92%
-Least FF hold slack                     +15.2 ps           +14.3 ps
-======================================= ================== ==================
-
-Figures of 1.3 are from R27. The spares are placed in islands over the
+The spares are placed in islands over the
 standard-cell area, denser where changes are likely (*Scatter-correction
 engine: specification*, Spare cells):
 
@@ -301,15 +295,16 @@ Every spare input is on a tie net and every output is open. Spares other than
 flops, and the tie nets, are fixed and marked dont_touch; the flops are fixed.
 A spare is free while all its inputs are still on a tie net.
 
-A change in metal only is made on the routed database of release 1.3 with
-``make metal-eco``, which runs ``flow/metal_eco.tcl`` into ``build/metal``
-from the edit list that ``scripts/metal_map.py`` writes (release 1.4), or from
-another with ``METAL_EDITS=FILE``. The edit list takes spares by name (``take_spare``, which
+Release 1.4 was made in metal only on the routed database of release 1.3,
+by ``flow/metal_eco.tcl`` from the edit list that ``scripts/metal_map.py``
+writes. Both stay in the tree, and their make rules (``make metal-eco``,
+``METAL_EDITS=FILE``) are those of commit ``e58aaa1``; a change in metal on
+release 1.6 takes them back, pointed at 1.6's routed database. The edit list takes spares by name (``take_spare``, which
 clears the spare's mark) and rewires pins (``connect_pin``, ``disconnect_pin``);
 it adds no cell. The stage routes again only the nets that the edits touched,
 with the signal layers of the block, and stops if any cell was added, removed,
-resized or moved, or if the router leaves a violation. ``make metal-final``,
-``metal-gds`` and ``metal-reports`` then follow as for any layout. The logic
+resized or moved, or if the router leaves a violation. The final database,
+GDS and reports then follow as for any layout. The logic
 of the fix is synthesized from the new RTL and mapped onto spares within
 reach (30 um) of the logic it joins (*Scatter-correction engine:
 specification*, Release 1.4 in metal).
@@ -317,16 +312,16 @@ specification*, Release 1.4 in metal).
 Such a change may alter M1 (only where a new V1 via lands on a pin), V1 to
 V6 and M2 to M7. The base layers, V7, M8, V8 and M9 stay as they are. The
 sign-off configuration of the fix (``signoff/sce_metal.toml`` for 1.4) is
-that of release 1.3 with the fix's design file and build folder, its
-resynthesized netlist as ``files.synth`` and this table:
+that of the base release with the fix's design file and build folder, its
+resynthesized netlist as ``files.synth`` and this table (for a fix on 1.6):
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/spare/6_final.def"
+   start = "build/r16/6_final.def"
    keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
    layers = ["V7", "M8", "V8", "M9"]
-   reason = "a change in metal only on the routed database of release 1.3"
+   reason = "a change in metal only on the routed database of release 1.6"
 
 ``clock_tree`` stays in the list because the spare flops already hang on the
 tree. A fix that uses a spare flop must also run the scan check and hold at
@@ -335,34 +330,51 @@ hold path, and a fix that adds a crossing into ``ring_clk`` spares needs a
 crossing entry of its own. A trial of the stage with a rewiring that
 changes no function (``tests/metal_eco_rewire.tcl``) is in R26.
 
-Release 1.4: the clear command and the revision
------------------------------------------------
+The clear command and the revision
+----------------------------------
 
-Release 1.4 is release 1.3 changed in the metal layers alone. Its outline,
-keep-out, pins (``doc/pin_map.csv``), supply straps, bump plan, port budgets
-and clock tree are those of 1.3, and so is every cell and its place: the
-change takes free spares and rewires pins (R28). ``make metal-views`` writes
-its views into ``build/metal/views/``.
-
-Two registers change for software:
+Release 1.4 added two register changes to the 1.25 GHz grade, made in metal
+only on release 1.3 (R28). Release 1.6 keeps them; release 1.5 has neither:
 
 ======= ============ ======================================================
-Address Name         Release 1.4
+Address Name         Releases 1.4 and 1.6
 ======= ============ ======================================================
 0x0000  ID           bits 15..8 read the revision, 1 (0x5CE0_0108 with eight
-                     lanes; releases 1.0 to 1.3 read 0x5CE0_0008)
+                     lanes; the other releases read 0x5CE0_0008)
 0x0004  COMMAND      operation 0 is ``CLEAR_COUNTS``: always OK, and
                      ``DROP_COUNT`` and ``ERROR_COUNT`` become 0 together
-                     (releases 1.0 to 1.3 answer REFUSED)
+                     (the other releases answer REFUSED)
 ======= ============ ======================================================
 
-After ``rst_n``, read ``ID`` first. Bits 15..8 at 1 mean release 1.4, which
-can clear the two counts with a ``REG_WRITE`` of 0 to 0x0004 instead of a
-core reset. With 0 there, a ``REG_READ`` of 0x000C tells 1.1 to 1.3 (OK)
-from 1.0 (BAD_ADDRESS). The clear takes effect at the edge at which every
+After ``rst_n``, read ``ID`` first. Bits 15..8 at 1 mean release 1.4 or 1.6,
+which can clear the two counts with a ``REG_WRITE`` of 0 to 0x0004 instead
+of a core reset. With 0 there, a ``REG_READ`` of 0x000C tells 1.1 to 1.3 and
+1.5 (OK) from 1.0 (BAD_ADDRESS). The clear takes effect at the edge at which every
 ``COMMAND`` operation does, and an event at that same edge is lost
 (*Scatter-correction engine: interface*, Clearing the counts). Software that
 samples the counts and then clears them should read them in the access just
 before the clear, and take a count of 1 after the clear as one event since
-it.
+it. Events between that read and edge C are cleared without being seen.
 
+
+Releases 1.5 and 1.6: the mended rules
+--------------------------------------
+
+Releases 1.5 and 1.6 mend five faults of the earlier releases (R32). For
+software three rules change, and the registers read as before:
+
+* ``COMMIT_ESTIMATE`` is refused while a source buffer is filling or full, or
+  binning takes a frame in the same cycle. Load and commit an estimate with
+  ENABLE clear and both source buffers free (``STATUS`` bits 3..0 and 8 at 0).
+* ``COMMIT_SOURCE`` and window accesses to the source macros and the row sums
+  are granted next to a discarded ``west_sof``; each commit takes its own
+  sequence number.
+* The core side of the ring crossing samples the core reset one ``clk`` edge
+  late. An access first seen in the first cycle with ``west_ready`` high
+  after a core reset is answered IN_RESET and must be repeated, as after any
+  IN_RESET.
+
+A ring reset pulse of any width now resets the crossing as a long one does,
+and an access that it cuts takes effect once or not at all by the eighth
+``clk`` edge after ``ring_rst_n`` falls. Software cannot tell releases 1.5
+and 1.6 from 1.1 and 1.4 by their registers.

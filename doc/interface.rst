@@ -42,8 +42,9 @@ scan_out            out   8      scan chain outputs
 
 The east stream carries the north frames' transfers in the order received,
 one east transfer for each north transfer. The block may hold
-``north_ready`` low at any time, and holds it low while ``east_ready`` stops
-the output. ``west_ready``, ``north_ready`` and ``east_valid`` are low while the
+``north_ready`` low at any time. It holds at most nine north transfers that
+have not yet left on the east port, and ``north_ready`` is low while it holds
+nine. ``west_ready``, ``north_ready`` and ``east_valid`` are low while the
 core is in reset, and ``ring_out_valid`` is low while the ring is in reset.
 
 Register ring
@@ -61,8 +62,9 @@ Byte   Request          Response
 1      command          status
 2      address 15..8    address 15..8, as requested
 3      address 7..0     address 7..0
-4..7   data 31..0       read data, or the written data for a write,
-       (MSB first)      or 0 where a read was not done
+4..7   data 31..0       the written data for a write, whatever its
+       (MSB first)      status; for any other command the read data, or
+                        0 where no read was done
 ====== ================ ======================================================
 
 A packet whose hop count is 0 is addressed to this node, which consumes it
@@ -111,7 +113,10 @@ Registers
 
 Registers are 32 bits wide at addresses 0x0000 to 0x000C. Fields not listed
 read as 0 and ignore writes. Every register resets to 0 with the core,
-except ``ID``. ``SAT_COUNT`` (0x000C) was added in release 1.1; release 1.0
+except ``ID``. The register file executes every register access two ``clk``
+cycles after the one in which it takes the access from the ring crossing. A
+read returns the register as held in that cycle, and a write takes effect at
+edge C, the ``clk`` edge at the end of it. ``SAT_COUNT`` (0x000C) was added in release 1.1; release 1.0
 answers an access to 0x000C with BAD_ADDRESS.
 
 ======= ============ ====== ==================================================
@@ -164,14 +169,23 @@ Op Name             Granted when
                     transfer of it has been taken, and its estimate, if it
                     has one, is complete; the estimate is freed and the
                     north sequence number advances
-2  COMMIT_SOURCE    source buffer (bit 4) is free and binning is idle; it
-                    becomes full with the next west sequence number
-3  COMMIT_ESTIMATE  estimate buffer (bit 4) is free; it becomes complete
+2  COMMIT_SOURCE    source buffer (bit 4) is free, binning is idle and
+                    takes no frame in the same cycle; it becomes full
                     with the next west sequence number
+3  COMMIT_ESTIMATE  estimate buffer (bit 4) is free, no source buffer is
+                    filling or full, and binning takes no frame in the
+                    same cycle; it becomes complete with the next west
+                    sequence number
 == ================ ========================================================
 
-Releases 1.0 to 1.3 refuse operation 0 (REFUSED, no effect); release 1.4
-grants it as ``CLEAR_COUNTS``. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
+Every operation takes effect at edge C. Releases 1.0 to 1.3 and 1.5 refuse
+operation 0 (REFUSED, no effect); releases 1.4 and 1.6 grant it as
+``CLEAR_COUNTS``. The rule for ``COMMIT_ESTIMATE`` keeps an estimate buffer
+for every accepted frame: the committed buffer takes a newer number than any
+frame that still waits for one, so without it both buffers could go to newer
+frames and the north order would stop for good. A ``west_sof`` that binning
+does not take (a discarded frame) leaves binning idle, so it refuses neither
+commit. The ``PAIR_COUNT`` and ``PAIR_STAMP`` registers give
 the engine's pair rate: read both twice, some pairs apart, and divide the
 stamp difference by the count difference.
 
@@ -194,8 +208,7 @@ north sequence number advances (for a frame that had a first-pass frame) and
 ``STATUS`` bit 10 falls.
 
 A read returns ``SAT_COUNT`` as held in the cycle in which the register file
-executes the read, two ``clk`` cycles after the one in which it takes the
-access from the ring crossing, and never a mix of two counts. To tie a count
+executes the read, and never a mix of two counts. To tie a count
 to its frame, read ``SEQUENCE``, ``SAT_COUNT`` and ``SEQUENCE`` again. Ring
 accesses lie far more than seven ``clk`` cycles apart, so where both north
 numbers agree the count belongs to the frame before that number. A bypassed
@@ -211,15 +224,12 @@ alone leaves ``SAT_COUNT`` and the count in progress as they are. A granted
 count until the next frame with transfers publishes.
 A write to 0x000C and any register address above it is a BAD_ADDRESS.
 
-Clearing the counts (release 1.4)
----------------------------------
+Clearing the counts (releases 1.4 and 1.6)
+------------------------------------------
 
 ``CLEAR_COUNTS`` (a ``COMMAND`` write with bits 1..0 at 0) clears
 ``DROP_COUNT`` and ``ERROR_COUNT`` without a core reset; nothing else changes.
-The register file executes a ``COMMAND`` write two ``clk`` cycles after the
-one in which it takes the access from the ring crossing, as it does a read.
-Let C be the ``clk`` edge at the end of that cycle, the edge at which every
-``COMMAND`` operation takes effect. At edge C both counts become 0 together,
+At edge C of the write both counts become 0 together,
 so software never sees one count cleared and the other not; the response
 (OK) follows. Bits 31..2 of the written value, bit 4 among them, have no
 effect on the operation.
@@ -239,8 +249,10 @@ effect on the operation.
   at 0, or at the events since the first, and clears them again.
 - A clear that arrives while the core is in reset is answered IN_RESET and
   does nothing. The ring node decides in the ``clk`` cycle in which its core
-  side first sees the request: IN_RESET if the core's synchronized reset is
-  still asserted in that cycle. A clear as the first access after the core
+  side first sees the request, on its own sample of the core's synchronized
+  reset taken at the edge that starts that cycle: a request first seen in
+  the first cycle with ``west_ready`` high is still answered IN_RESET, one
+  seen a cycle later OK. A clear as the first access after the core
   reset ends is answered OK, and the counts, which the reset left at 0, stay
   0 (or become 0 again, after events that came before edge C).
 - A core reset asserted while a clear is in flight is answered ABORTED; the
@@ -253,9 +265,11 @@ effect on the operation.
 Releases and revision
 ---------------------
 
-``ID`` bits 15..8 hold the revision: 1 in release 1.4, 0 in every earlier
-release. With ``LANES`` = 8, release 1.4 reads 0x5CE0_0108 and releases 1.0
-to 1.3 read 0x5CE0_0008.
+``ID`` bits 15..8 hold the revision of the register map and commands: 1 in
+releases 1.4 and 1.6, 0 in the others. With ``LANES`` = 8, releases 1.4 and
+1.6 read 0x5CE0_0108 and the others 0x5CE0_0008. Releases 1.5 and 1.6 follow
+the rules of the 1.1 and 1.4 functions, with the ``COMMAND`` rules above and
+the reset behaviour of the specification, and read the same ``ID``.
 
 ======= ============ ============= ============== ========================
 Release ``ID`` 15..8 ``SAT_COUNT`` Operation 0    Clock
@@ -265,13 +279,15 @@ Release ``ID`` 15..8 ``SAT_COUNT`` Operation 0    Clock
 1.2     0            yes           REFUSED        1.25 GHz
 1.3     0            yes           REFUSED        1.25 GHz, spare cells
 1.4     1            yes           CLEAR_COUNTS   1.25 GHz
+1.5     0            yes           REFUSED        1.152 GHz
+1.6     1            yes           CLEAR_COUNTS   1.25 GHz, spare cells
 ======= ============ ============= ============== ========================
 
 Software tells the function apart with the core out of reset: a ``REG_READ``
-of ``ID`` with bits 15..8 at 1 is release 1.4. With 0 there, a ``REG_READ`` of
-0x000C is answered OK by releases 1.1 to 1.3 (one register map and one
-function) and BAD_ADDRESS by 1.0. The grade's clock is not visible in the
-registers.
+of ``ID`` with bits 15..8 at 1 is release 1.4 or 1.6. With 0 there, a
+``REG_READ`` of 0x000C is answered OK by releases 1.1 to 1.3 and 1.5 (one
+register map) and BAD_ADDRESS by 1.0. The registers show neither the grade's
+clock nor whether a release has the rules of 1.5 and 1.6.
 
 Access window
 -------------
@@ -300,6 +316,11 @@ keeps a bin column's I partial sum in slice 0 and its Q partial sum in slice
 1 of a row-sum entry, each sign-extended from 18 bits. What binning leaves
 there is not specified, so only what the window wrote can be read back.
 
+A window access executes in the same cycle as a register access would, and
+is BUSY if a unit takes the memory at the edge that ends that cycle (for an
+estimate buffer, the edge at which a north frame's first transfer is taken).
+A ``west_sof`` that binning does not take leaves binning idle.
+
 The 256-bit and 64-bit macros have no write mask, so a write goes through a
 staging register. Writes of slices other than the last (slice 7, or slice 1
 for the row sums) only fill the staging register, and a write of the last
@@ -322,20 +343,25 @@ of a memory in the same cycle
 the same north frame                  a taken transfer makes ``SKIP``
                                       REFUSED; a granted ``SKIP`` means the
                                       transfer belongs to the next frame
-``COMMIT_SOURCE`` and a ``west_sof``  the order is free; each gets its own
-in the same cycle                     sequence number, and the commit is
-                                      refused if binning becomes busy first
+``COMMIT_SOURCE`` and a ``west_sof``  each gets its own sequence number, the
+in the same cycle                     sof first; the commit is refused if
+                                      binning takes the frame, and granted
+                                      next to a discarded one
 ``COMMIT_ESTIMATE`` or ``SKIP`` and   the order is free; each gets its own
 the engine finishing a frame          effect as stated above
 request arrives while the core is in  IN_RESET, no effect
 reset
 ``rst_n`` asserted while an access is ABORTED, effect unknown; a late
 in flight in the core                 completion is ignored
-``ring_rst_n`` asserted while an      no response; effect unknown
-access is in flight
-``CTRL`` write in the middle of a     ENABLE acts at the next ``west_sof``,
-frame                                 BYPASS at the next north frame,
-                                      NORTH_EN at once
+``ring_rst_n`` asserted while an      no response; the access takes effect
+access is in flight                   once or not at all, at the latest at
+                                      the eighth ``clk`` edge after
+                                      ``ring_rst_n`` falls
+``CTRL`` write in the middle of a     ENABLE acts at the next ``west_sof``
+frame                                 (one taken at edge C of the write or
+                                      later sees the new ENABLE, one taken
+                                      before C the old), BYPASS at the next
+                                      north frame, NORTH_EN at once
 ``SAT_COUNT`` read executed in the    the order is fixed: the read returns
 cycle that ends with the publishing   the previous frame's count; a read
 edge E+7                              executed one cycle later returns the
@@ -357,7 +383,15 @@ north frame's first transfer is taken from the next frame on. While no north
                                       no frame starts there
 ``BYPASS`` set at the first transfer  the frame passes unchanged and
 of a frame with an estimate           publishes 0 at edge E+7
-``CLEAR_COUNTS`` (release 1.4) at the the clear wins: the event is not
+``west_sof`` and the first transfer   the order is free: the north frame
+of a north frame with ``BYPASS`` set  passes unchanged without a number, or
+and no first-pass frame started,      is that sof's frame
+taken at the same edge or one edge
+apart
+row-sum window write carried out in   the write is done; binning uses the
+the cycle after a ``west_sof`` taken  row sums only from a bin's eighth
+at its edge C                         pixel on
+``CLEAR_COUNTS`` (1.4, 1.6) at the    the clear wins: the event is not
 edge at which a first-pass frame is   counted and the count reads 0; an
 discarded or found malformed          event one edge later counts 1
 ``CLEAR_COUNTS`` of a count held at   the count becomes 0 and counts again
@@ -373,6 +407,8 @@ ring crossing
 Reset
 -----
 
+A reset pulse of any width, with or without its clock running, resets its
+whole domain, and a ring reset also the core side of the ring crossing.
 After either reset ends, the first cycle is usable: a west or north transfer
 can be taken in the first ``clk`` cycle in which ``west_ready`` or
 ``north_ready`` is high, and a ring byte in the first ``ring_clk`` cycle after

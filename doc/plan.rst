@@ -54,7 +54,8 @@ treated alike.
 A frame is malformed when ``west_eol`` is missing on pixel 639 of a line, is
 set on any other pixel, or when ``west_sof`` arrives before the frame's last
 pixel. A malformed frame is dropped at the offending pixel and counted in
-``ERROR_COUNT``; a ``west_sof`` on that pixel starts the next frame. Pixels
+``ERROR_COUNT``; a ``west_sof`` on that pixel starts the next frame once
+the cut frame has been dropped, so its buffer is free for the new frame. Pixels
 that arrive outside a frame are ignored. The west port never stalls the
 sensor: ``west_ready`` is high whenever the core is out of reset.
 
@@ -103,12 +104,14 @@ The engine computes two horizontally adjacent cells per cycle. Pair p
 row-major order (n = 0 .. 4799), one source per cycle, and the next pair
 starts in the cycle after the last source of the current one. A frame is
 2,400 x 4,800 = 11,520,000 cycles, 10.0 ms of the 11.1 ms frame period, plus
-at most 5,000 cycles of start and drain.
+at most 5,000 cycles of start and drain. With ``LANES`` = 4 a walk of P pairs
+takes 9,600·P cycles plus the same at most 5,000 of start and drain.
 
 The register ``WALK_START`` (a word index w, 0..479) starts the walk at pair
 5w. Pairs before it are not computed and their estimate words are left as
 they are in the buffer. It is 0 in normal use and lets a short simulation
-reach the end of a frame.
+reach the end of a frame. The engine reads ``WALK_START`` when it starts a
+frame, so a write during a walk acts from the next frame.
 
 Zone frame and lanes
 ~~~~~~~~~~~~~~~~~~~~
@@ -215,7 +218,8 @@ strictly in order. At ``west_sof`` the frame is accepted when ``ENABLE`` is
 set and a source buffer is free (S0 first when both are). With ``LANES`` = 4
 it must also follow a first-pass frame that was not accepted; a frame that
 was accepted and later turned out malformed still counts as accepted, and a
-``COMMIT_SOURCE`` does not count. A frame that is not accepted is discarded
+``COMMIT_SOURCE`` does not count. After a core reset the first frame counts
+as following a frame that was not accepted. A frame that is not accepted is discarded
 and counted in ``DROP_COUNT``; its pixels are ignored up to the next
 ``west_sof``, so it is neither checked for framing nor counted in
 ``ERROR_COUNT``, and binning stays idle. A discarded or malformed frame keeps
@@ -274,7 +278,12 @@ complete, and when no first-pass frame of that number has started.
 Two test commands enter a window-loaded buffer into the flow:
 ``COMMIT_SOURCE`` turns a free source buffer into a full one with the next west
 sequence number, and ``COMMIT_ESTIMATE`` turns a free estimate buffer into a
-complete one with the next west sequence number.
+complete one with the next west sequence number. ``COMMIT_SOURCE`` is refused
+while binning is busy, and ``COMMIT_ESTIMATE`` while a source buffer is
+filling or full; both are refused when binning takes a frame in the same
+cycle. A committed estimate is newer than every frame waiting for a buffer,
+so the second rule keeps a buffer for each of them. A discarded frame's ``west_sof`` refuses neither, and in its cycle the
+sof and the commit each take a number, the sof first.
 
 With ``LANES`` = 4 a frame takes 23.04 million cycles, 1.8 frame periods, and
 the engine serves 45 frames/s by taking every other frame. Discarding the
@@ -309,11 +318,20 @@ keeps forwarding bytes and answers an access to this node with the status
 ``IN_RESET``. An access in flight in the core when ``rst_n`` is asserted is
 answered with ``ABORTED`` (its effect is unknown) and its late completion is
 ignored, because the core side of the crossing is reset with the ring, not
-with the core.
+with the core. That side takes the core reset, which asserts at any moment,
+through one ``clk`` flop of its own before any decision uses it, and holds a
+completed access for one cycle before it answers, so an access whose
+execution cycle the reset cuts is still answered ``ABORTED``.
 
 A ring reset alone clears the ring node and the core side of the crossing.
 The core keeps working. An access in flight is dropped without a response,
-and its effect may or may not take place.
+and takes effect once or not at all, at the latest at the eighth ``clk`` edge
+after ``ring_rst_n`` falls. The core side leaves reset through a ``clk``
+reset synchronizer fed from the ring side's synchronized reset, so only after
+the ring side has cleared its request at a ``ring_clk`` edge.
+
+A reset pulse of any width, with or without its clock running, resets its
+whole domain, and a ring reset also the core side of the crossing.
 
 Every signal between the domains passes a two-flop synchronizer wrapper, and
 data crosses only under a synchronized qualifier (a four-phase handshake
@@ -444,10 +462,11 @@ at three modulation frequencies, 10.1 ms a frame). The SoC gives the engine
 about 9.2 ms of each frame for its 11.52 million cycles. At 868 ps the frame
 limit of 11,525,000 cycles takes 10.00 ms, inside the 10.1 ms frame by 1% but
 over the 9.2 ms, so this grade clocks the core at 1.25 GHz (800 ps), where the
-limit takes 9.22 ms. It is built with ``LANES`` = 8. It is a new implementation of the release 1.1 function
-(with ``SAT_COUNT``), from the same patched RTL and bench, in the same
-outline, keep-out and pins, so that the SoC can place either grade in the
-same slot. Releases 1.0 and 1.1 stay as they are.
+limit takes 9.22 ms. It is built with ``LANES`` = 8, in the same outline,
+keep-out and pins as the 1.152 GHz grade, so that the SoC can place either
+grade in the same slot. It was first built as release 1.2 from the release
+1.1 function (with ``SAT_COUNT``); release 1.6 builds it from the 1.4
+function, with the spare cells of 1.3.
 
 Period, frame time and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,3 +834,17 @@ wires on M2 to M5, but the router reroutes a touched net whole and took M6
 and M7 where it found them free, so the masks from V7 up are the ones that
 stay. A router whose top layer is set to M5 routes anew every net with wire
 above (5,510 nets in a first try), so that range is kept.
+
+Releases 1.5 and 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+The mends of the ring crossing's resets and of the frame control's commit
+rules (Clocks, resets and modes; Frame flow) touch the link's reset, its
+state machine and a new flop, and the commit decodes. Release 1.1 has no
+spares, so an ECO there adds and moves cells, and on 1.4 the mapping of a
+change onto spares took five trials for a smaller one (R28). Both grades are
+therefore synthesized and laid out anew, which needs no mapping and leaves
+one netlist from one synthesis per release: release 1.5 from the 1.1
+function with the stages and settings of 1.0, and release 1.6 from the 1.4
+function with those of 1.3, spare stage included. Floorplan, macros, pins,
+grid and the derivations above hold unchanged for both.

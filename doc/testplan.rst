@@ -428,6 +428,51 @@ so that a clear leaves them is seen only at 0; and the 65,540-frame bursts
 run the west number past the north one by more than 65,536, which the
 specification rules out in use but which does not touch the counts.
 
+Frame and reset rules
+---------------------
+
+The run ``rules`` is a third patch on the 1.1 copy (``eco/rules_bench.patch``),
+applied after ``eco/bench.patch``, so the 1.4 copy carries it too. It was
+written from the interface and the specification by someone who did not write
+the mends, and it runs in the benches of releases 1.5 and 1.6. Its four cases
+run in turn, and ``+case=NAME`` runs one alone. Edge C is measured at the
+start of the run with a read of ``CYCLE`` (four ``clk`` edges after the first
+edge that follows a request's last byte), and each trial places its event at
+a planned edge from C and checks that it was taken there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Drives
+     - Checks
+   * - ring_reset_pulse
+     - ``ring_rst_n`` pulses of 0.8, 1.6, 2.4, 3.2 and 4.0 ns, none across a
+       rising ``ring_clk`` edge, at every edge from 10 before to 25 after a
+       request's last byte, cutting a ``SKIP`` with two discarded frames
+       waiting, and a write of word 3 of kernel bank 0.
+     - No response to the cut access; the next access, 40 cycles later, is
+       answered; ``SEQUENCE`` shows the ``SKIP`` once or not at all, and the
+       word reads old or new; both outcomes are seen across the sweep.
+   * - commit_estimate_order
+     - ``COMMIT_ESTIMATE`` with both sources free; after a core reset, a frame
+       binned into S0 with both estimate commits sent while it fills, and a
+       north frame offered after it.
+     - The first commit is OK; the two during the frame are REFUSED, with
+       ``STATUS`` and ``SEQUENCE`` unchanged; the engine takes the frame, and
+       north frame 0 is taken within 40,000 cycles of the last pixel.
+   * - commit_source_sof
+     - A discarded ``west_sof`` at every edge from C-10 to C+6 against a
+       ``COMMIT_SOURCE`` of S0, and against window writes of a source macro
+       and of the row sums.
+     - Every answer OK; S0 full; ``SEQUENCE`` advanced by two, one number
+       for the sof and one for the commit; the written words read back.
+   * - rowsum_window_sof
+     - A row-sum write of slice 1 at C, against a discarded ``west_sof``
+       from C+6 down to C-10, and an accepted one at C, C+1 and C+2.
+     - No assertion fails; both slices read back.
+
 Release 1.2: the 1.25 GHz grade
 -------------------------------
 
@@ -490,8 +535,14 @@ Not covered
 * A request sent before the previous one is answered: whether its bytes are
   dropped or lost depends on when the response starts, which the interface
   leaves open.
-* ``COMMIT_SOURCE`` in the same cycle as a ``west_sof``, and ``COMMIT_ESTIMATE``
-  or ``SKIP`` as the engine finishes a frame, where the order is free.
+* ``COMMIT_SOURCE`` in the same cycle as an accepted ``west_sof`` (``rules``
+  drives discarded ones only), and ``COMMIT_ESTIMATE`` or ``SKIP`` as the
+  engine finishes a frame, where the order is free.
+* A core reset asserted in the set-up or hold window of a ``clk`` edge while
+  the link decides: a two-state simulation resolves every sample to one
+  value, so no run can show the split that the link's own sample of the core
+  reset prevents (RF-2 in the design review).
+* The rules run at ``LANES`` = 4.
 * 65,536 or more first-pass frames ahead of the north order. The specification
   counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so
   what the block does when the two orders are 65,536 apart is left open.
