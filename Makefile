@@ -351,11 +351,12 @@ $(METAL_SRC)/applied: $(METAL)/sources.key
 	touch $@
 
 # Release 1.5, the 1.152 GHz grade: the 1.1 copy laid out with the stage scripts,
-# constraints and settings of 1.0 (make r15-gds, r15-reports, r15-own-checks and so on)
+# constraints and settings of 1.0, and the pins of the committed pin map, as the grade
+# places them (make r15-gds, r15-reports, r15-own-checks and so on)
 R15 := build/r15
 R15_SIGNOFF_CONFIG := signoff/sce_r15.toml
 R15_SIGNOFF_OUT ?= build/signoff/sce_r15
-R15_VARIABLES := BUILD=$(R15) RTL_FILES='$(ECO_RTL_FILES)' \
+R15_VARIABLES := BUILD=$(R15) RTL_FILES='$(ECO_RTL_FILES)' FLOORPLAN_TCL=flow/fast/floorplan.tcl \
 	SIGNOFF_CONFIG=$(R15_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R15_SIGNOFF_OUT) \
 	LAYOUT_PICTURE=doc/layout_r15.png PLACED_PICTURE=doc/layout_r15_placed.png \
 	VIEW_BUILD=$(R15) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_r15
