@@ -50,7 +50,7 @@ SIGNOFF_OUT ?= build/signoff/sce
 
 IMAGE_TOOL := openroad
 
-.PHONY: all r15-gds r16-gds synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
+.PHONY: all synth floorplan pdn global-place place cts global-route route final reports gds layout-picture \
 	ci-flow ci-checks model-tests equivalence bumps views pin-map check-sources check-floorplan own-checks early ci picture signoff clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
