@@ -13,7 +13,13 @@ global_route -congestion_report_file $reports.congestion.rpt -verbose
 estimate_parasitics -global_routing
 set unrepaired_wns [worst_slack -max -corner ss]
 set unrepaired_tns [total_negative_slack -max -corner ss]
+
+# scan_en is a constant in both modes' case analysis, so its buffer tree shows no
+# slew to the repair. The case is lifted while slew and load are repaired, since
+# sign-off holds the tree to the Liberty limits all the same.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -23,7 +29,9 @@ detailed_placement
 global_route -congestion_report_file $reports.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
