@@ -64,6 +64,38 @@ sce_metal,setup_slack_ns,0.009875
 sce_metal,synth_cells,33130
 sce_metal,timed_endpoints,35160
 sce_metal,wire_length_um,553760
+sce_r15,bench_busy_from_ns,273118
+sce_r15,bench_busy_to_ns,307658
+sce_r15,bench_pair_cycles,4800
+sce_r15,cell_area_um2,6413.39
+sce_r15,core_area_um2,58320
+sce_r15,die_area_um2,59492.2
+sce_r15,excepted_endpoints,396
+sce_r15,exceptions,10
+sce_r15,hold_slack_ns,0.010366
+sce_r15,max_delays_ns,0.868
+sce_r15,period_ns,0.868
+sce_r15,power_mw,138.895
+sce_r15,setup_slack_ns,0.030491
+sce_r15,synth_cells,33264
+sce_r15,timed_endpoints,35164
+sce_r15,wire_length_um,552976
+sce_r16,bench_busy_from_ns,251528
+sce_r16,bench_busy_to_ns,283448
+sce_r16,bench_pair_cycles,4800
+sce_r16,cell_area_um2,6607.77
+sce_r16,core_area_um2,58320
+sce_r16,die_area_um2,59492.2
+sce_r16,excepted_endpoints,396
+sce_r16,exceptions,10
+sce_r16,hold_slack_ns,0.005096
+sce_r16,max_delays_ns,0.8
+sce_r16,period_ns,0.8
+sce_r16,power_mw,151.39
+sce_r16,setup_slack_ns,0.019554
+sce_r16,synth_cells,33332
+sce_r16,timed_endpoints,35164
+sce_r16,wire_length_um,543118
 sce_spare,bench_busy_from_ns,251528
 sce_spare,bench_busy_to_ns,283448
 sce_spare,bench_pair_cycles,4800
