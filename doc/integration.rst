@@ -105,8 +105,8 @@ Clocks
 (100 MHz) the ring node. The two are asynchronous, and every crossing between
 them is synchronized inside the block. The port budgets count from the mean
 clock arrival at the block's registers, so the top must balance its clock
-tree to the block's insertion delay: in release 1.5, 300 ps for ``clk`` and
-107 ps for ``ring_clk`` at SS (177 and 63 ps at FF), from the ``clk`` and
+tree to the block's insertion delay: in release 1.5, 312 ps for ``clk`` and
+97 ps for ``ring_clk`` at SS (186 and 57 ps at FF), from the ``clk`` and
 ``ring_clk`` pins (R32). The Liberty models
 include that latency in their arcs.
 
@@ -192,8 +192,8 @@ at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
 every clock gate and holds the macros' chip enables off. The six reset
 synchronizer flops are not on a chain. In functional mode both test inputs
 must be tied low. The scan inputs have the least hold slack of the block at
-FF, with an external minimum delay of 0: +9.4 ps in release 1.5 from
-``scan_in[3]`` and +5.1 ps in 1.6 from ``scan_in[5]``, each to its chain's
+FF, with an external minimum delay of 0: +10.4 ps in release 1.5 from
+``scan_in[6]`` and +5.1 ps in 1.6 from ``scan_in[5]``, each to its chain's
 first flop (R32), so a scan input must change no earlier than the block's
 mean clock arrival.
 
@@ -232,18 +232,18 @@ West inputs and ``west_ready``          304 ps             281 ps
 North inputs and ``north_ready``        434 ps             400 ps
 East outputs and ``east_ready``         347 ps             320 ps
 Other inputs and outputs                434 ps             400 ps
-``clk`` insertion delay, SS / FF        300 / 177 ps       295 / 173 ps
-``ring_clk`` insertion delay, SS / FF   107 / 63 ps        108 / 64 ps
-Power on the busy workload (TT)         138.7 mW           151.4 mW
-Static IR drop, worst rail              0.93%              0.93%
-Least FF hold slack                     +9.4 ps, scan in   +5.1 ps, scan in
+``clk`` insertion delay, SS / FF        312 / 186 ps       295 / 173 ps
+``ring_clk`` insertion delay, SS / FF   97 / 57 ps         108 / 64 ps
+Power on the busy workload (TT)         138.9 mW           151.4 mW
+Static IR drop, worst rail              0.84%              0.93%
+Least FF hold slack                     +10.4 ps, scan in  +5.1 ps, scan in
 Spare cells                             none               1,491
 ======================================= ================== ==================
 
 The external delays are the budgets that the block leaves to its
 neighbours: at 800 ps the front end, the DMA and depth unwrapping must deliver
 23, 34 and 27 ps sooner than at 1.152 GHz. The insertion delays of the two
-grades differ by 5 ps at SS, so a top that holds both grades in one slot must
+grades differ by 17 ps at SS, so a top that holds both grades in one slot must
 balance its tree to the grade it places. Figures are from R32.
 
 Spare cells and changes in metal only

@@ -3,14 +3,21 @@ Releases
 
 The scatter-correction engine ``sce`` goes to chip integration as one flat
 ASAP7 block of 272.70 x 218.16 um, with ``LANES`` = 8 and 17 SRAM macros, in
-two speed grades: 1.152 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases
-1.2 to 1.4), in the same outline and pins. Each release is named by the
-commit of its design and flow; the repository carries no tags. Later commits on ``main`` add only run records
-and documents unless a release below says otherwise.
+two speed grades: 1.152 GHz (releases 1.0, 1.1 and 1.5) and 1.25 GHz
+(releases 1.2, 1.3, 1.4 and 1.6), in the same outline and pins. Each release
+is named by the commit of its design and flow; the repository carries no
+tags. Later commits on ``main`` add only run records and documents unless a
+release below says otherwise. The current release of each grade is 1.5 and
+1.6.
 
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
+1.6          ``7c9dac9``  the 1.4 function with the mends of the frame control
+                          and the ring crossing, laid out anew at 1.25 GHz
+                          with spare cells
+1.5          ``7c9dac9``  the 1.1 function with the same mends, laid out anew
+                          at 1.152 GHz
 1.4          ``d54c4c5``  1.3 with ``CLEAR_COUNTS`` and the revision in
                           ``ID``, made in metal only from 1.3's spares
 1.3          ``db45939``  the 1.25 GHz grade with 1,516 spare cells in its
@@ -22,15 +29,65 @@ Release      Commit       Contents
 1.0          ``43ecd45``  the block as first released
 ============ ============ ===================================================
 
-``make signoff`` at the 1.1 commit rebuilds release 1.0 from an empty build
-folder, applies the ECO and signs off both, so 1.0 stays buildable and
-signed off beside 1.1. After R17 one change touched the make files: the own
-checks take the ECO's build folder as ``CHECK_BUILD`` instead of ``BUILD``,
-under which make had met the ECO's stages as second recipes of the 1.0
-stage rules. ``make eco-own-checks`` on the R17 layout then gave the same
-results, without those warnings. The probe of hand-made mutants of the count
-(``tests/count_mutants.sh``) also came after ``d4bab30``; it reads the same
-patched sources and changes no build.
+Releases 1.0 to 1.4 build at ``e58aaa1``, where ``make signoff`` rebuilt all
+five bit for bit and signed them off (R30, R31). The ECO of 1.1 and the
+change in metal of 1.4 stay in the tree for that commit, outside the build
+and CI, and the ``make`` targets in the sections of releases 1.0 to 1.4 are
+those of that commit.
+
+Releases 1.5 and 1.6
+--------------------
+
+Five faults of the 1.0 RTL, carried by every release up to 1.4, are mended
+in ``rtl/`` (RF-1 to RF-5 in the design review, and RF-6 for a crossing's
+written reason):
+
+* a ring reset pulse shorter than a ``ring_clk`` period could make an access
+  execute twice, or hang the register ring;
+* the core reset, which asserts at any moment, entered the link's decisions
+  as data in several flops that it does not reset;
+* ``COMMIT_ESTIMATE`` could give both estimate buffers to newer frames, which
+  stopped the north order for good;
+* ``COMMIT_SOURCE`` and source and row-sum window accesses were refused or
+  BUSY next to a discarded ``west_sof``;
+* an assertion stopped simulation on a legal row-sum write.
+
+Release 1.5 is the 1.1 function with the mends, and release 1.6 the 1.4
+function with them. Both were synthesized and laid out anew rather than
+changed on the routed databases (*Scatter-correction engine: specification*,
+Releases 1.5 and 1.6): 1.5 with the stage scripts, constraints and settings
+of 1.0, and 1.6 with those of 1.3, spare stage included. Both keep the outline,
+keep-out, pins (``doc/pin_map.csv``), supply straps and bump plan. Their
+levels are ``signoff/sce_r15.toml`` and ``signoff/sce_r16.toml``, with the
+locked targets of each grade. The bench of both adds the run ``rules``
+(``eco/rules_bench.patch``), whose four cases fail on the RTL and on the
+final netlists before the mends. Software sees the new ``COMMAND`` rules and
+reset behaviour (*Scatter-correction engine: interface*, Registers, Where
+requests meet, Reset); ``ID`` reads as in 1.1 and 1.4.
+
+RELEASE_RUNS
+
+================================ ================ ========================
+Figure (sign-off, R32)           1.5 (1.152 GHz)  1.6 (1.25 GHz)
+================================ ================ ========================
+Setup slack at SS / TT / FF      +30.5 / +153.0 / +19.6 / +127.3 / +177.6
+                                 +205.5 ps        ps
+Hold slack at SS / FF            +26.7 / +10.4 ps +12.8 / +5.1 ps
+Shift setup at SS                +598.4 ps        +582.2 ps
+Port skew                        17.7 ps          9.0 ps
+``clk`` insertion, SS / FF       312 / 186 ps     295 / 173 ps
+Synthesized cells                33,264           33,332
+Placed cells                     44,956           46,827 (1,491 spares)
+Utilization                      55.0%            55.4%
+Wire length                      552,976 um       543,118 um
+Power on the busy workload       138.9 mW         151.4 mW
+Static IR drop, worst rail       0.84%            0.93%
+================================ ================ ========================
+
+Against the releases they replace, 1.5 has 1.0 ps less setup slack at SS
+than 1.1 (+30.5 against +31.5) and 4.4 ps more hold slack at FF, and 1.6 has
+9.7 ps more setup slack at SS than 1.4 (+19.6 against +9.9) and 9.1 ps less
+hold slack at FF (+5.1 against +14.2), with 25 spares fewer than 1.3's 1,516.
 
 Release 1.4
 -----------
@@ -53,7 +110,7 @@ mappings led there (R28). The first answered operation 0 wrongly most of the
 time, which the review of the change found (MC-1), and two that were right
 missed setup until the status bits were mended on gates of their own. The
 masks from V7 up are unchanged; M1 to M7 and V1 to V6 change. Later commits
-than ``d54c4c5`` add records and documents only.
+than ``d54c4c5`` up to ``e58aaa1`` add records and documents only.
 
 ================ ================================================================
 Run              Result
