@@ -12,14 +12,14 @@ grades of the same outline and pins: 1.152 GHz and 1.25 GHz.
 
 <img src="doc/layout_r16.png" alt="Routed layout of release 1.6" width="360">
 
-**Status: releases 1.5 and 1.6, SIGNOFF PASS.** The current release of each
-grade is 1.5 at 1.152 GHz and 1.6 at 1.25 GHz, both at commit `7c9dac9`.
-They are the functions of releases 1.1 and 1.4 with five faults of the frame
-control and the ring crossing mended (design review, RF-1 to RF-6), laid out
-anew from synthesis: 1.5 with the stages of 1.0, 1.6 with those of the
-grade and its spare cells. `make signoff` built both from an empty build
-folder and signed them off with `--record` (R32); the release bars are in
-`doc/release.rst`. The pending list is empty. The releases, their figures
+**Status: releases 1.5 and 1.6, SIGNOFF PASS with their release bars.** The
+current release of each grade is 1.5 at 1.152 GHz and 1.6 at 1.25 GHz, both
+at commit `e826fb2`. They are the functions of releases 1.1 and 1.4 with five
+faults of the frame control and the ring crossing mended (design review,
+RF-1 to RF-6), laid out anew from synthesis: 1.5 with the stages of 1.0, 1.6
+with those of the grade and its spare cells. Both layouts rebuild bit for bit
+from an empty build folder, and each passed sign-off with `--record` and
+with `--release` (R32). The pending list is empty. The releases, their figures
 and their runs are in `doc/release.rst`; the project's tools are listed in
 `tools/README.rst`.
 
@@ -86,7 +86,7 @@ Open, one line each:
 - West and north sequence numbers are 16 bits, so the north order must not fall 65,536 frames behind.
 - The grade's port budgets ask the SoC's neighbours for 23 to 34 ps more; nothing outside the block checks them.
 - The grade's clock tree and global route scripts (`flow/fast`) repeat most of 1.0's, so a fix goes into both; the scan enable repair of R32 is in 1.5's global route script only (1.6 passed without it).
-- The spare plan's weaknesses of 1.3 (buses without a complex spare per bit within reach, spare flops behind island buffers arriving late) are not measured again on 1.6.
+- In 1.6, 7 of 135 register buses lack a complex spare per bit within 30 um, as in 1.3; the late clock of spare flops behind island buffers (34 to 55 ps at SS in 1.3) was not measured again.
 
 ## Running it
 
