@@ -65,7 +65,17 @@ final netlists before the mends. Software sees the new ``COMMAND`` rules and
 reset behaviour (*Scatter-correction engine: interface*, Registers, Where
 requests meet, Reset); ``ID`` reads as in 1.1 and 1.4.
 
-RELEASE_RUNS
+================ ================================================================
+Run              Result
+================ ================================================================
+R32              the rules run: every case fails on the RTL before the mends and
+                 on the final netlists of 1.1 and 1.4, and passes on both mended
+                 copies; 1.5 and 1.6 rebuilt bit for bit from an empty build
+                 folder; SIGNOFF PASS with ``--record`` on both and with
+                 ``--release`` on both (nothing open, the record's figures
+                 equal); ``make views`` with both pin maps equal to
+                 ``doc/pin_map.csv``; every own check passed on both
+================ ================================================================
 
 ================================ ================ ========================
 Figure (sign-off, R32)           1.5 (1.152 GHz)  1.6 (1.25 GHz)
