@@ -521,6 +521,7 @@ ci:
 
 ci-models: model-tests
 	$(MAKE) bench-lanes4
+	$(MAKE) check-link-reset-bad
 
 ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
@@ -530,6 +531,7 @@ ci-r15:
 
 ci-r15-flow:
 	$(MAKE) r15-ci-flow
+	$(MAKE) r15-check-link-reset
 	$(MAKE) r15-equivalence
 	$(MAKE) r15-early
 	$(MAKE) r15-check-floorplan
@@ -543,6 +545,7 @@ ci-r16:
 # the placed layout
 ci-r16-flow:
 	$(MAKE) r16-ci-flow
+	$(MAKE) r16-check-link-reset
 	$(MAKE) r16-early
 	$(MAKE) r16-check-floorplan
 	$(MAKE) r16-check-spares

@@ -680,9 +680,11 @@ can show, and fails on the RTL before the mends (R32).
        ``LINK_DONE``, so that a reset asserted in its execution cycle, which
        the sample shows one edge later, still answers ``ABORTED``.
      - No two-state simulation can show a split: the simulator resolves
-       every sample to one value, so no test of ours covers it. The RTL
-       shows that no flop of the link reads the core reset but
-       ``core_in_reset``; no structural check of the netlist is run.
+       every sample to one value, so no run covers it. ``make
+       check-link-reset`` traces the core reset forward through the logic
+       of the synthesized netlist and of the layout, and fails unless
+       ``u_ring.core_in_reset`` is the only ring-node register that it
+       reaches (38 registers in 1.1 and 1.4, R32).
    * - RF-3
      - serious
      - Two ``COMMIT_ESTIMATE`` commands granted while a frame was binned gave

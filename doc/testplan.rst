@@ -541,7 +541,8 @@ Not covered
 * A core reset asserted in the set-up or hold window of a ``clk`` edge while
   the link decides: a two-state simulation resolves every sample to one
   value, so no run can show the split that the link's own sample of the core
-  reset prevents (RF-2 in the design review).
+  reset prevents (RF-2 in the design review). The structure is checked on
+  the netlists instead (``check-link-reset``).
 * The rules run at ``LANES`` = 4.
 * 65,536 or more first-pass frames ahead of the north order. The specification
   counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so

@@ -219,8 +219,10 @@ Not done
 --------
 
 * No run of ours or of sign-off can show the split that RF-2 mends: the
-  simulators resolve every sample to one value. No structural check of the
-  netlist holds the link to deciding on its own sample of the core reset.
+  simulators resolve every sample to one value. ``check-link-reset``, added
+  after the runs above, stands in: it passes on the synthesized and final
+  netlists of 1.5 and 1.6, fails on those of 1.1 and 1.4 (38 ring-node
+  registers reached by the core reset) and on its hand-made bad input.
 * ``rules`` ran with eight lanes only.
 * The scan enable repair is in the global route stage of 1.5 alone;
   ``flow/fast/global_route.tcl`` has none, and 1.6 passed without it.

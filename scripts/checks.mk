@@ -18,7 +18,7 @@ CHECK_BENCH_BUILD ?= build/bench
 # Core period that the bench runs at, that of the layout checked
 CHECK_PERIOD_NS ?= 0.868
 
-OWN_CHECKS := check-scan check-reset-x check-layout check-vt check-fetch check-frame-cycles check-size
+OWN_CHECKS := check-scan check-reset-x check-link-reset check-layout check-vt check-fetch check-frame-cycles check-size
 # The spare plan, on the levels that have the spare stage
 OWN_CHECKS += $(if $(SPARE_TCL),check-spares)
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
@@ -92,6 +92,16 @@ check-reset-x-bad: $(CHECKS)/bad/rtl/rtl/sce_correct.sv $(CHECKS)/bad/east_valid
 	$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --views netlist \
 		--netlist $(CHECKS)/bad/east_valid_no_reset.v --work $(CHECKS)/bad/reset_x_netlist \
 		--figures $(CHECKS)/bad/reset_x_netlist.txt,reset_x_netlist)
+
+# The core reset reaches the ring node's registers only at the link's own sample,
+# in the synthesized netlist and in the last layout
+check-link-reset:
+	$(PYTHON) scripts/check_link_reset.py --netlist $(CHECK_SYNTH)
+	$(PYTHON) scripts/check_link_reset.py --netlist $(CHECK_LAYOUT)
+
+check-link-reset-bad:
+	$(call expect_failure,$(PYTHON) scripts/check_link_reset.py --netlist $(CHECK_CASES)/link_reset_as_data.v \
+		--figures $(CHECKS)/bad/link_reset.txt,link_reset)
 
 # Floorplan targets and keep-out wiring on the last layout
 check-layout:

@@ -77,7 +77,7 @@ Open, one line each:
 - Sign-off DRC samples windows; six draws of 124 of 616 (R12) found nothing, with their overlap unmeasured.
 - Glitch power is left out; the vectorless IR estimate (R23) stays under 3% only by its assumed activity.
 - FF hold is +5.1 ps in 1.6 and +10.4 ps in 1.5, on scan inputs; a top must time hold across the boundary flat.
-- No two-state simulation can show the split that RF-2 mends, and no structural check of the netlist covers it; the mend rests on reading the RTL.
+- No two-state simulation can show the split that RF-2 mends; a structural check of the netlists (`check-link-reset`) stands in for a run.
 - Software cannot tell 1.5 from 1.1, or 1.6 from 1.4, by the registers: `ID` holds the same revision.
 - The metal-only stage of 1.4 has no make rules for 1.6; a change in metal on 1.6 must bring them back from `e58aaa1`.
 - `LANES` = 4 is simulated only in two short runs of the 1.0 RTL (R13), and the run `rules` only with eight lanes.
@@ -100,12 +100,12 @@ equivalence tools, their versions and the step each one runs are listed in
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` from a fresh checkout |
-| `make ci` | in six lanes side by side: the reference model's unit tests and the four-lane bench; sign-off `lock,design,bench` for the 1.0 RTL and its locked bench; sign-off `lock,design,bench,coverage,mutants` for 1.5; the 1.5 flow through global placement with its checks, equivalence of that netlist with the RTL, `signoff --early` on the placed DEF and the floorplan check; sign-off `lock,design,bench` for 1.6 and the hand-made mutants of the clear command; the 1.6 flow through the spare stage with its checks, `signoff --early`, the floorplan check and the spare check |
+| `make ci` | in six lanes side by side: the reference model's unit tests, the four-lane bench and the link reset check's bad input; sign-off `lock,design,bench` for the 1.0 RTL and its locked bench; sign-off `lock,design,bench,coverage,mutants` for 1.5; the 1.5 flow through global placement with its checks, the link reset check, equivalence of that netlist with the RTL, `signoff --early` on the placed DEF and the floorplan check; sign-off `lock,design,bench` for 1.6 and the hand-made mutants of the clear command; the 1.6 flow through the spare stage with its checks, the link reset check, `signoff --early`, the floorplan check and the spare check |
 | `make r15-gds` | release 1.5: the 1.1 copy of the sources (`eco-sources`) through every stage of 1.0 to the routed, merged GDS in `build/r15` (any stage or check as `make r15-NAME`: `r15-reports`, `r15-own-checks`, `r15-timing-classes`, `r15-gate-skew`, `r15-ir-vectorless`) |
 | `make r16-gds` | release 1.6: the 1.4 copy (`metal-sources`) through the grade's stages at 800 ps, with the spare stage between placement and the clock tree, in `build/r16` (`r16-reports`, `r16-own-checks` with the spare check, `r16-spare-clocks`, `r16-spare-picture`) |
 | `make views` | the hand-off views of 1.5 and 1.6 (Liberty at 868 and 800 ps): GDS, LEF, Liberty, netlist, SPEF, SDC and the pin map, each checked against `doc/pin_map.csv`, and each FF timing model checked for fast clock-to-output against the SS one (`make r15-view-files` or `r16-view-files` for one) |
 | `make signoff` | a clean rebuild of 1.5 and 1.6 in two lanes; each layout's sign-off run starts when its lane has built it, then the project's own checks on both; the DEF hash of each, and the peak memory of each run in `build/signoff/memory.txt` (`SIGNOFF_FLAGS=--record` renews the record) |
-| `make r15-own-checks` | scan shift, reset X, layout targets, SLVT share, fetch bound, frame cycles, size; for 1.6 (`r16-own-checks`) also the spare check |
+| `make r15-own-checks` | scan shift, reset X, the core reset's reach into the ring node, layout targets, SLVT share, fetch bound, frame cycles, size; for 1.6 (`r16-own-checks`) also the spare check |
 | `tests/rules_before_after.sh` | the run `rules` on both copies: each case must fail with `tests/rules_faults.patch` applied and the run must pass without it |
 | `tests/rules_old_netlists.sh OLD` | each case of `rules` at gate level on the final netlists of 1.1 and 1.4, built in a checkout of `e58aaa1` at OLD: each must fail |
 | `tests/count_mutants.sh` | twelve hand-made mutants of the saturation count through the six runs that read it |
