@@ -13,10 +13,10 @@ release below says otherwise. The current release of each grade is 1.5 and
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
-1.6          ``7c9dac9``  the 1.4 function with the mends of the frame control
+1.6          ``e826fb2``  the 1.4 function with the mends of the frame control
                           and the ring crossing, laid out anew at 1.25 GHz
                           with spare cells
-1.5          ``7c9dac9``  the 1.1 function with the same mends, laid out anew
+1.5          ``e826fb2``  the 1.1 function with the same mends, laid out anew
                           at 1.152 GHz
 1.4          ``d54c4c5``  1.3 with ``CLEAR_COUNTS`` and the revision in
                           ``ID``, made in metal only from 1.3's spares
@@ -63,7 +63,9 @@ locked targets of each grade. The bench of both adds the run ``rules``
 (``eco/rules_bench.patch``), whose four cases fail on the RTL and on the
 final netlists before the mends. Software sees the new ``COMMAND`` rules and
 reset behaviour (*Scatter-correction engine: interface*, Registers, Where
-requests meet, Reset); ``ID`` reads as in 1.1 and 1.4.
+requests meet, Reset); ``ID`` reads as in 1.1 and 1.4. Later commits than
+``e826fb2`` add run records, documents, a test script and the own check
+``check-link-reset``, and change no layout.
 
 ================ ================================================================
 Run              Result
