@@ -531,10 +531,10 @@ ci-r15:
 
 ci-r15-flow:
 	$(MAKE) r15-ci-flow
-	$(MAKE) r15-check-link-reset
 	$(MAKE) r15-equivalence
 	$(MAKE) r15-early
 	$(MAKE) r15-check-floorplan
+	$(MAKE) r15-check-link-reset
 
 # Release 1.6's function on its copy, and the hand-made mutants of the clear command
 ci-r16:
@@ -545,10 +545,10 @@ ci-r16:
 # the placed layout
 ci-r16-flow:
 	$(MAKE) r16-ci-flow
-	$(MAKE) r16-check-link-reset
 	$(MAKE) r16-early
 	$(MAKE) r16-check-floorplan
 	$(MAKE) r16-check-spares
+	$(MAKE) r16-check-link-reset
 
 clean:
 	rm -rf $(BUILD)
