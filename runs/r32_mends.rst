@@ -213,7 +213,12 @@ on the 1.0 RTL and on 1.6, ``lock,design,bench,coverage,mutants`` on 1.5,
 both flows through placement with ``--early`` and the floorplan check, the
 equivalence of 1.5's placed netlist with its RTL (EQUIVALENT), the spare
 check of 1.6, and the sixteen hand-made mutants of the clear command, all
-caught.
+caught. After the link reset check joined it, CI at ``80a9126`` failed
+(exit 2): the check ran before placement, found no layout and failed, as a
+check that cannot run must. With it moved after placement, CI at
+``793b09d`` from a fresh clone with an empty ``HOME`` passed in 8 minutes 35
+seconds, the check passing on both placed layouts and failing on its bad
+input.
 
 Not done
 --------
