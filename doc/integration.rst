@@ -185,8 +185,8 @@ ring-domain flops, on ``ring_clk``. No chain mixes domains or ends on a
 synchronizer's first stage. Scan flops invert (ASAP7's scan flop has only
 QN), so a chain of an odd number of flops gives its input inverted. In
 release 1.5 chains 0 to 6 hold 1,047 to 1,050 flops and chain 7 holds 113
-(in 1.6, 1,047 to 1,049 and 113). ``make own-checks``
-flushes every chain in simulation of the routed netlist and prints each
+(in 1.6, 1,047 to 1,049 and 113). ``make r15-own-checks`` (and
+``r16-own-checks``) flushes every chain in simulation of the routed netlist and prints each
 chain's length and polarity. Shift runs both clocks
 at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
 every clock gate and holds the macros' chip enables off. The six reset

@@ -636,8 +636,8 @@ out and back, and its own delay. At SS an x1 gate of the kit loads
 38 to 48 ps at 10 um.
 
 The share of setup ends at SS with that much room (every end counted once),
-on the layout of release 1.3 (R24 layout G, ``make spare-timing-classes``
-with ``NEAR_PS=1000``):
+on the layout of release 1.3 (R24 layout G, the timing classes with
+``NEAR_PS=1000``):
 
 =================================== ===== ========== ======== ======== ========
 Class                               Ends  Worst (ps) Below 92 92 ps    48 ps
@@ -724,7 +724,8 @@ channels) share a ``BUFx4`` of their own on the nearest leaf, beside its
 register, because a long leaf wire would break the 60 ps clock slew limit
 (R24 E). On the routed layout the 76 flops on leaves arrive within 3 ps of
 their leaf's registers, and the 84 behind the 43 island buffers 34 to 55 ps
-later at SS and 17 to 27 ps later at FF (``make spare-clocks``, R24 G). A
+later at SS and 17 to 27 ps later at FF (R24 G; ``make r16-spare-clocks``
+measures them on 1.6). A
 change that uses a spare flop needs no change of the clock network, but one
 behind a buffer captures and launches that much later.
 The kit's scan flops have no reset pin, so a spare flop takes a

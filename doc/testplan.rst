@@ -485,7 +485,7 @@ anew in each run. In the grade's sign-off (R21) the ten runs passed against
 the model, coverage was 99.6% of lines and 99.0% of branches, the mutation
 draw caught 28 of 30 and 19 of 20 control mutants (the three survivors of
 1.0), and the gate-level runs of the routed netlist passed. The full-frame
-run at 0.8 ns took 11,520,950 cycles (``make fast-own-checks``). The bench
+run at 0.8 ns took 11,520,950 cycles (the grade's own checks). The bench
 and its case files are locked, so no run was added for the grade.
 
 Four-lane build
