@@ -86,7 +86,7 @@ Open, one line each:
 - West and north sequence numbers are 16 bits, so the north order must not fall 65,536 frames behind.
 - The grade's port budgets ask the SoC's neighbours for 23 to 34 ps more; nothing outside the block checks them.
 - The grade's clock tree and global route scripts (`flow/fast`) repeat most of 1.0's, so a fix goes into both; the scan enable repair of R32 is in 1.5's global route script only (1.6 passed without it).
-- In 1.6, 7 of 135 register buses lack a complex spare per bit within 30 um, as in 1.3; the late clock of spare flops behind island buffers (34 to 55 ps at SS in 1.3) was not measured again.
+- In 1.6, 7 of 135 register buses lack a complex spare per bit within 30 um, and 78 spare flops behind island buffers arrive 33 to 60 ps late at SS, as in 1.3 (R32).
 
 ## Running it
 
