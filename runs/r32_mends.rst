@@ -233,7 +233,7 @@ Not done
   ``flow/fast/global_route.tcl`` has none, and 1.6 passed without it.
 * The vectorless IR estimate was not run. The clock arrival of 1.6's spare
   flops was measured after the runs above (``make r16-spare-clocks``): 76
-  flops on leaves within 1 ps of their leaf's registers, and 78 behind
+  flops on leaves within 1.3 ps of their leaf's registers, and 78 behind
   island buffers 32.9 to 59.6 ps later at SS (up to 29.3 ps at FF), against
   34 to 55 ps in 1.3.
 * Releases 1.0 to 1.4 were not signed off again here; their layouts were
