@@ -76,7 +76,9 @@ R32              the rules run: every case fails on the RTL before the mends and
                  folder; SIGNOFF PASS with ``--record`` on both and with
                  ``--release`` on both (nothing open, the record's figures
                  equal); ``make views`` with both pin maps equal to
-                 ``doc/pin_map.csv``; every own check passed on both
+                 ``doc/pin_map.csv``; every own check passed on both; ``make
+                 signoff`` from a fresh clone of ``16b0e3d``: both DEFs bit for
+                 bit, own checks passed, SIGNOFF PASS on both against the record
 ================ ================================================================
 
 ================================ ================ ========================

@@ -177,6 +177,29 @@ Synthesized / placed cells       33,264 / 44,956  33,332 / 46,827
 Spare cells                      none             1,491
 ================================ ================ ================
 
+make signoff
+------------
+
+From a fresh clone of ``16b0e3d`` (the release commit plus the link reset
+check, CI and records), with ``build/`` linked to an empty folder::
+
+  make signoff
+
+It took 34 minutes and ended with exit 0: both layouts bit for bit those
+above, the own checks passed on both (``Own checks passed`` twice, the link
+reset check among them), and both sign-off runs, which compare the record,
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sce_r15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_r16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   peak_used_gb 23.6
+   peak_sce_r15_gb 14.6
+   peak_sce_r16_gb 14.8
+   DEF build/r15/6_final.def sha256 f1bb61f06301
+   DEF build/r16/6_final.def sha256 90b22b904d0e
+
 Views and own checks
 --------------------
 
