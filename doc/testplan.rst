@@ -544,6 +544,11 @@ Not covered
   reset prevents (RF-2 in the design review). The structure is checked on
   the netlists instead (``check-link-reset``).
 * The rules run at ``LANES`` = 4.
+* The bound of eight ``clk`` edges within which an access cut by a ring
+  reset takes effect: ``ring_reset_pulse`` checks once or not at all 40
+  cycles later, and the bound is read from the RTL (the link takes no access
+  after the first edge of the reset, and the register file executes two
+  cycles after taking one).
 * 65,536 or more first-pass frames ahead of the north order. The specification
   counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so
   what the block does when the two orders are 65,536 apart is left open.
