@@ -41,46 +41,62 @@ module sce #(
 
   // Resets
   logic core_rst_n;
+  logic core_rst_sampled_n;
   logic ring_side_rst_n;
+  logic ring_rst_sampled_n;
   logic link_rst_n;
   logic rst;
+  logic core_rst;
   logic ring_rst;
   logic link_rst;
 
   sce_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .rst_n_out     (core_rst_n),
+    .rst_n_sampled (core_rst_sampled_n)
   );
 
   sce_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_side_rst_n)
+    .clk           (ring_clk),
+    .rst_n_in      (ring_rst_n),
+    .rst_n_out     (ring_side_rst_n),
+    .rst_n_sampled (ring_rst_sampled_n)
   );
 
   // The core side of the ring crossing leaves reset only after the ring side has,
   // with its request cleared at a ring_clk edge, so that a pulse too short for
   // ring_clk cannot present a stale request to the freshly reset link
   sce_reset_sync u_link_reset (
-    .clk       (clk),
-    .rst_n_in  (ring_side_rst_n),
-    .rst_n_out (link_rst_n)
+    .clk           (clk),
+    .rst_n_in      (ring_side_rst_n),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rst_n_out     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rst_n_sampled (link_rst_n)
   );
 
-  assign rst = !core_rst_n;
-  assign ring_rst = !ring_side_rst_n;
+  // The registers of each domain take its sampled reset, which reaches them all at one
+  // edge; the link decides on its own sample of the core reset
+  assign rst = !core_rst_sampled_n;
+  assign core_rst = !core_rst_n;
+  assign ring_rst = !ring_rst_sampled_n;
   assign link_rst = !link_rst_n;
 
-  // Ports close at once when their domain enters reset
+  // Ports close at once when their domain enters reset, and open once both of its
+  // synchronizer's chains have released it
   logic north_ready_core;
   logic east_valid_core;
   logic ring_out_valid_node;
+  logic core_open;
+  logic ring_open;
 
-  assign west_ready = core_rst_n;
-  assign north_ready = north_ready_core && core_rst_n;
-  assign east_valid = east_valid_core && core_rst_n;
-  assign ring_out_valid = ring_out_valid_node && ring_side_rst_n;
+  assign core_open = core_rst_n && core_rst_sampled_n;
+  assign ring_open = ring_side_rst_n && ring_rst_sampled_n;
+  assign west_ready = core_open;
+  assign north_ready = north_ready_core && core_open;
+  assign east_valid = east_valid_core && core_open;
+  assign ring_out_valid = ring_out_valid_node && ring_open;
 
   // Register ring
   logic        acc_valid;
@@ -100,7 +116,7 @@ module sce #(
     .ring_out_data  (ring_out_data),
     .clk            (clk),
     .link_rst       (link_rst),
-    .core_rst       (rst),
+    .core_rst       (core_rst),
     .acc_valid      (acc_valid),
     .acc_cmd        (acc_cmd),
     .acc_addr       (acc_addr),
