@@ -31,8 +31,8 @@
  endmodule
 --- a/tb/sce_tb_rules.svh
 +++ b/tb/sce_tb_rules.svh
-@@ -0,0 +1,343 @@
-+// The rules run: ring reset pulses, COMMIT_ESTIMATE order, and commits and window writes against a west_sof
+@@ -0,0 +1,419 @@
++// The rules run: ring resets in an access, COMMIT_ESTIMATE order, and commits and window writes against a west_sof
 +
 +localparam int RULES_WEST = 140;
 +localparam int RULES_NORTH = 141;
@@ -354,10 +354,85 @@
 +endtask
 +
 +
++// 5: ring_rst_n falling just before each clk edge in the life of a SKIP
++localparam real SPLIT_EARLY_NS = 0.020;
++localparam real SPLIT_HOLD_NS = 30.0;
++localparam int SPLIT_BEFORE = 4;
++localparam int SPLIT_AFTER = 1;
++localparam int SPLIT_LIMIT = 200;
++
++int split_trials = 0;
++int split_left_out = 0;
++int split_once = 0;
++string split_first = "";
++string split_last = "";
++
++// ring_rst_n falls SPLIT_EARLY_NS before edge byte_edge + offset and is held for SPLIT_HOLD_NS.
++// That is less than the 40 ps by which tests/split_model.py delays part of the link's
++// reset, so that the copy it makes sees a split at that edge. answered tells whether the
++// response had been leaving for SPLIT_AFTER ring_clk cycles when the reset fell.
++task automatic split_trial(int offset, output bit answered);
++  logic [31:0] value;
++  longint target;
++  real fall_ns;
++  string what;
++
++  rules_fresh_start();
++  west_start(RULES_WEST, 1);
++  west_wait_done();
++  west_start(RULES_WEST, 1);
++  west_wait_done();
++  if (split_trials == 0) reg_expect(REG_SEQUENCE, 32'h0000_0002, "SEQUENCE after two discarded frames");
++
++  plan_request();
++  target = byte_edge + offset;
++  split_last = edge_name(target - exec_edge);
++  if (split_trials == 0) split_first = split_last;
++  what = $sformatf("SKIP with ring_rst_n falling %0.0f ps before edge %s", SPLIT_EARLY_NS * 1000.0, split_last);
++  ring_push_packet({8'h00, CMD_REG_WRITE, REG_COMMAND, 32'(OP_SKIP)});
++  wait_edge(target - 1);
++  fall_ns = edge_time(target) - SPLIT_EARLY_NS;
++  #(fall_ns - $realtime);
++  if (clk !== 1'b0 || cycle != target - 1 || $realtime - fall_ns > 0.0005 || fall_ns - $realtime > 0.0005)
++    fail($sformatf("%s: the reset came at %0.3f ns, not at %0.3f", what, $realtime, fall_ns));
++  ring_rst_n = 1'b0;
++  ring_tx.delete();
++  answered = ring_rx.size() != 0 && ring_cycle - ring_rx[0].stamp >= SPLIT_AFTER;
++  #(SPLIT_HOLD_NS);
++  ring_rx.delete();
++  ring_rst_n = 1'b1;
++  @(posedge ring_clk);
++  @(negedge ring_clk);
++  split_trials++;
++
++  reg_read(REG_SEQUENCE, value);
++  if (value == 32'h0000_0002) split_left_out++;
++  else if (value == 32'h0001_0002) split_once++;
++  else fail($sformatf("%s: SEQUENCE %08h, expected 00000002 or 00010002", what, value));
++endtask
++
++task automatic rules_ring_reset_split();
++  bit answered;
++
++  // The sweep ends once the response is leaving, well after the ring side saw the acknowledge
++  answered = 1'b0;
++  for (int offset = -SPLIT_BEFORE; !answered; offset++) begin
++    if (offset > SPLIT_LIMIT)
++      fail($sformatf("no response to the SKIP within %0d clk edges of its last byte", SPLIT_LIMIT));
++    split_trial(offset, answered);
++  end
++  note($sformatf("ring resets before edges %s to %s of a SKIP: left out %0d times, done once %0d times",
++                 split_first, split_last, split_left_out, split_once));
++  if (split_left_out == 0 || split_once == 0)
++    fail("the ring resets did not fall both before and after the SKIP took effect");
++endtask
++
++
 +// The rules run: its cases in turn, or the one that +case= names
 +task automatic test_rules();
 +  string name;
-+  string names [4] = '{"ring_reset_pulse", "commit_estimate_order", "commit_source_sof", "rowsum_window_sof"};
++  string names [5] = '{"ring_reset_pulse", "commit_estimate_order", "commit_source_sof", "rowsum_window_sof",
++                       "ring_reset_split"};
 +  bit found;
 +
 +  if (!$value$plusargs("case=%s", name)) name = "";
@@ -369,7 +444,8 @@
 +      0: rules_ring_reset_pulse();
 +      1: rules_commit_estimate_order();
 +      2: rules_commit_source_sof();
-+      default: rules_rowsum_window_sof();
++      3: rules_rowsum_window_sof();
++      default: rules_ring_reset_split();
 +    endcase
 +    $display("rules: %s pass", names[i]);
 +  end
