@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 TOP := sce
 # Stage rules below take the build folder and sources of a release from the variables
-# that its r15- or r16- target sets
+# that its r17- or r18- target sets
 BUILD ?= build/sce
 LOGS := $(BUILD)/logs
 PYTHON ?= python3
@@ -55,7 +55,7 @@ IMAGE_TOOL := openroad
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-all: r15-gds r16-gds
+all: r17-gds r18-gds
 
 # Stage keys: hashes of each stage's inputs, rewritten only when they change. Stages
 # go by content, not dates, because the checkout is laid anew while build/ stays.
@@ -350,45 +350,45 @@ $(METAL_SRC)/applied: $(METAL)/sources.key
 	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
 	touch $@
 
-# Release 1.5, the 1.152 GHz grade: the 1.1 copy laid out with the stage scripts,
+# Release 1.7, the 1.152 GHz grade: the 1.1 copy laid out with the stage scripts,
 # constraints and settings of 1.0, and the pins of the committed pin map, as the grade
-# places them (make r15-gds, r15-reports, r15-own-checks and so on)
-R15 := build/r15
-R15_SIGNOFF_CONFIG := signoff/sce_r15.toml
-R15_SIGNOFF_OUT ?= build/signoff/sce_r15
-R15_VARIABLES := BUILD=$(R15) RTL_FILES='$(ECO_RTL_FILES)' FLOORPLAN_TCL=flow/fast/floorplan.tcl \
-	SIGNOFF_CONFIG=$(R15_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R15_SIGNOFF_OUT) \
-	LAYOUT_PICTURE=doc/layout_r15.png PLACED_PICTURE=doc/layout_r15_placed.png \
-	VIEW_BUILD=$(R15) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_r15
-.PHONY: r15-%
-r15-%: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory $(R15_VARIABLES) $*
+# places them (make r17-gds, r17-reports, r17-own-checks and so on)
+R17 := build/r17
+R17_SIGNOFF_CONFIG := signoff/sce_r17.toml
+R17_SIGNOFF_OUT ?= build/signoff/sce_r17
+R17_VARIABLES := BUILD=$(R17) RTL_FILES='$(ECO_RTL_FILES)' FLOORPLAN_TCL=flow/fast/floorplan.tcl \
+	SIGNOFF_CONFIG=$(R17_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R17_SIGNOFF_OUT) \
+	LAYOUT_PICTURE=doc/layout_r17.png PLACED_PICTURE=doc/layout_r17_placed.png \
+	VIEW_BUILD=$(R17) CHECK_SOURCES=$(ECO_SRC) CHECK_BENCH_BUILD=build/bench_r17
+.PHONY: r17-%
+r17-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(R17_VARIABLES) $*
 
-# Release 1.6, the 1.25 GHz grade: the 1.4 copy laid out at 800 ps with the grade's
+# Release 1.8, the 1.25 GHz grade: the 1.4 copy laid out at 800 ps with the grade's
 # constraints, settings and stage scripts, and the spare stage after detailed placement
-# (make r16-gds, r16-reports, r16-own-checks with the spare check, and so on)
-R16 := build/r16
-R16_SIGNOFF_CONFIG := signoff/sce_r16.toml
-R16_SIGNOFF_OUT ?= build/signoff/sce_r16
+# (make r18-gds, r18-reports, r18-own-checks with the spare check, and so on)
+R18 := build/r18
+R18_SIGNOFF_CONFIG := signoff/sce_r18.toml
+R18_SIGNOFF_OUT ?= build/signoff/sce_r18
 FAST_SDC_FILES := constraints/sce_env.sdc $(wildcard constraints/fast/*.sdc)
-R16_VARIABLES := BUILD=$(R16) RTL_FILES='$(METAL_RTL_FILES)' \
+R18_VARIABLES := BUILD=$(R18) RTL_FILES='$(METAL_RTL_FILES)' \
 	SDC_PREFIX=constraints/fast/sce_fast_ SDC_FILES='$(FAST_SDC_FILES)' \
 	FUNC_SDC=constraints/fast/sce_fast_func.sdc SHIFT_SDC=constraints/fast/sce_fast_shift.sdc \
 	FLOW_COMMON='$(FLOW_COMMON) flow/settings_fast.tcl' \
 	FLOORPLAN_TCL=flow/fast/floorplan.tcl CTS_TCL=flow/fast/cts.tcl GROUTE_TCL=flow/fast/global_route.tcl \
-	SPARE_TCL=flow/spare.tcl CHECK_DEF=$(R16)/5_spare.def \
-	SIGNOFF_CONFIG=$(R16_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R16_SIGNOFF_OUT) \
-	LAYOUT_PICTURE=doc/layout_r16.png PLACED_PICTURE=doc/layout_r16_placed.png \
-	VIEW_BUILD=$(R16) CHECK_SOURCES=$(METAL_SRC) CHECK_BENCH_BUILD=build/bench_r16 CHECK_PERIOD_NS=0.8
-.PHONY: r16-%
-r16-%: $(METAL_SRC)/applied
-	$(MAKE) --no-print-directory $(R16_VARIABLES) $*
+	SPARE_TCL=flow/spare.tcl CHECK_DEF=$(R18)/5_spare.def \
+	SIGNOFF_CONFIG=$(R18_SIGNOFF_CONFIG) SIGNOFF_OUT=$(R18_SIGNOFF_OUT) \
+	LAYOUT_PICTURE=doc/layout_r18.png PLACED_PICTURE=doc/layout_r18_placed.png \
+	VIEW_BUILD=$(R18) CHECK_SOURCES=$(METAL_SRC) CHECK_BENCH_BUILD=build/bench_r18 CHECK_PERIOD_NS=0.8
+.PHONY: r18-%
+r18-%: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory $(R18_VARIABLES) $*
 
 # Hand-off views of both releases
 .PHONY: views
 views:
-	$(MAKE) r15-view-files
-	$(MAKE) r16-view-files
+	$(MAKE) r17-view-files
+	$(MAKE) r18-view-files
 
 # Sign-off: every stage from a clean build folder to GDS, then the sign-off runs and
 # the own checks. The two releases build in two lanes, each at its pinned thread count,
@@ -397,13 +397,13 @@ views:
 # since they share their work folders. The record is written under a file lock, so
 # runs that write it can go side by side. The peak memory of each run is sampled from
 # outside into build/signoff/memory.txt.
-LEVELS := sce_r16 sce_r15
+LEVELS := sce_r18 sce_r17
 # Jobs of each sign-off run, and runs side by side
 SIGNOFF_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 2
-.PHONY: signoff-lanes signoff-r15 signoff-r16 $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
+.PHONY: signoff-lanes signoff-r17 signoff-r18 $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
 signoff:
-	rm -rf $(R15) $(R16) build/signoff/memory*
+	rm -rf $(R17) $(R18) build/signoff/memory*
 	$(MAKE) eco-sources metal-sources
 	@mkdir -p build/signoff
 	$(PYTHON) scripts/memory_watch.py --out build/signoff/memory.txt --log build/signoff/memory.log \
@@ -411,22 +411,22 @@ signoff:
 	status=0; \
 	$(MAKE) -j 4 -O -k signoff-lanes || status=1; \
 	touch build/signoff/memory.stop; wait; cat build/signoff/memory.txt; \
-	for def in $(R15)/6_final.def $(R16)/6_final.def; do \
+	for def in $(R17)/6_final.def $(R18)/6_final.def; do \
 		echo "DEF $$def sha256 $$(sha256sum $$def | cut -c1-12)"; done; \
 	exit $$status
 
 signoff-lanes: $(addprefix signoff-run-,$(LEVELS)) signoff-own-checks
-signoff-run-sce_r15: | signoff-r15
-signoff-run-sce_r16: | signoff-r16
-signoff-own-checks: | signoff-r15 signoff-r16
+signoff-run-sce_r17: | signoff-r17
+signoff-run-sce_r18: | signoff-r18
+signoff-own-checks: | signoff-r17 signoff-r18
 
-signoff-r15:
-	$(MAKE) -j 1 r15-gds r15-bumps r15-reports r15-layout-picture
-	$(MAKE) -j 1 r15-check-sources
+signoff-r17:
+	$(MAKE) -j 1 r17-gds r17-bumps r17-reports r17-layout-picture
+	$(MAKE) -j 1 r17-check-sources
 
-signoff-r16:
-	$(MAKE) -j 1 r16-gds r16-bumps r16-reports r16-layout-picture
-	$(MAKE) -j 1 r16-check-sources
+signoff-r18:
+	$(MAKE) -j 1 r18-gds r18-bumps r18-reports r18-layout-picture
+	$(MAKE) -j 1 r18-check-sources
 
 # A run takes a free slot, a lock file held while it runs
 define signoff_run
@@ -436,14 +436,14 @@ define signoff_run
 		status=$$?; [ $$status -eq 75 ] || exit $$status; done; sleep 20; done
 endef
 
-signoff-run-sce_r15:
-	$(call signoff_run,$(R15_SIGNOFF_CONFIG),$(R15_SIGNOFF_OUT))
-signoff-run-sce_r16:
-	$(call signoff_run,$(R16_SIGNOFF_CONFIG),$(R16_SIGNOFF_OUT))
+signoff-run-sce_r17:
+	$(call signoff_run,$(R17_SIGNOFF_CONFIG),$(R17_SIGNOFF_OUT))
+signoff-run-sce_r18:
+	$(call signoff_run,$(R18_SIGNOFF_CONFIG),$(R18_SIGNOFF_OUT))
 
 signoff-own-checks:
 	status=0; \
-	for level in r15-own-checks r16-own-checks; do \
+	for level in r17-own-checks r18-own-checks; do \
 		echo "== $$level"; $(MAKE) -j 1 $$level || status=1; done; \
 	exit $$status
 
@@ -501,7 +501,7 @@ gate-skew: $(BUILD)/6_final.func.txt flow/gate_skew.tcl
 	@grep "gate \|g_lane" $(BUILD)/6_final.gate_skew.txt
 
 # Vectorless IR-drop estimate, beside sign-off's drop on the busy workload:
-# make r15-ir-vectorless, make r16-ir-vectorless
+# make r17-ir-vectorless, make r18-ir-vectorless
 .PHONY: ir-vectorless
 ir-vectorless: $(FINAL_DB) $(BUILD)/power_sources.toml flow/ir_vectorless.tcl
 	env FLOW_DB=$(FINAL_DB) FLOW_SDC=$(FUNC_SDC) FLOW_SOURCES=$(BUILD)/power_sources.toml \
@@ -513,7 +513,7 @@ ir-vectorless: $(FINAL_DB) $(BUILD)/power_sources.toml flow/ir_vectorless.tcl
 # and for each release the function, and the flow through placement with its checks
 CI_THREADS ?= 3
 CI_SIGNOFF_JOBS ?= 3
-CI_LANES := ci-models ci-base ci-r15 ci-r15-flow ci-r16 ci-r16-flow
+CI_LANES := ci-models ci-base ci-r17 ci-r17-flow ci-r18 ci-r18-flow
 .PHONY: $(CI_LANES)
 ci:
 	$(MAKE) eco-sources metal-sources
@@ -526,29 +526,29 @@ ci-models: model-tests
 ci-base:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci
 
-ci-r15:
-	signoff run $(R15_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_r15
+ci-r17:
+	signoff run $(R17_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_r17
 
-ci-r15-flow:
-	$(MAKE) r15-ci-flow
-	$(MAKE) r15-equivalence
-	$(MAKE) r15-early
-	$(MAKE) r15-check-floorplan
-	$(MAKE) r15-check-link-reset
+ci-r17-flow:
+	$(MAKE) r17-ci-flow
+	$(MAKE) r17-equivalence
+	$(MAKE) r17-early
+	$(MAKE) r17-check-floorplan
+	$(MAKE) r17-check-link-reset
 
-# Release 1.6's function on its copy, and the hand-made mutants of the clear command
-ci-r16:
-	signoff run $(R16_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_r16
+# Release 1.8's function on its copy, and the hand-made mutants of the clear command
+ci-r18:
+	signoff run $(R18_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_SIGNOFF_JOBS) --out build/signoff/ci_r18
 	tests/clear_mutants.sh
 
-# Release 1.6 through the spare stage and detailed placement, where its spare check reads
+# Release 1.8 through the spare stage and detailed placement, where its spare check reads
 # the placed layout
-ci-r16-flow:
-	$(MAKE) r16-ci-flow
-	$(MAKE) r16-early
-	$(MAKE) r16-check-floorplan
-	$(MAKE) r16-check-spares
-	$(MAKE) r16-check-link-reset
+ci-r18-flow:
+	$(MAKE) r18-ci-flow
+	$(MAKE) r18-early
+	$(MAKE) r18-check-floorplan
+	$(MAKE) r18-check-spares
+	$(MAKE) r18-check-link-reset
 
 clean:
 	rm -rf $(BUILD)

@@ -1,10 +1,10 @@
-# Scatter-correction engine, release 1.6: the 1.25 GHz grade with spare cells, laid out
+# Scatter-correction engine, release 1.8: the 1.25 GHz grade with spare cells, laid out
 # with the 1.3 flow
 include = "signoff/sce_fast.limits.toml"
-design = "eco/r16_design.json"
+design = "eco/r18_design.json"
 
 [vars]
-build = "build/r16"
+build = "build/r18"
 
 [files]
 synth = "$build/synth/sce.v"
@@ -72,20 +72,20 @@ reason = "the response is held while the acknowledge is high, and the ring side 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta", "u_core_reset.rst_n_out"]
+to = ["u_core_reset.meta", "u_core_reset.rst_n_out", "u_core_reset.sampled_meta"]
 modes = ["func"]
-reason = "the core reset, released through its own synchronizer in clk"
+reason = "the core reset, released through its own synchronizer in clk, whose two chains serve the ports (asserted at once) and the registers (asserted at a clk edge)"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.meta", "u_ring_reset.rst_n_out"]
+to = ["u_ring_reset.meta", "u_ring_reset.rst_n_out", "u_ring_reset.sampled_meta"]
 modes = ["func"]
-reason = "the ring reset, released through its own synchronizer in ring_clk"
+reason = "the ring reset, released through its own synchronizer in ring_clk, whose two chains serve the port and the link's synchronizer (asserted at once) and the registers (asserted at a ring_clk edge)"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_reset.rst_n_out"]
-to = ["u_link_reset.meta", "u_link_reset.rst_n_out"]
+to = ["u_link_reset.sampled_meta"]
 modes = ["func"]
-reason = "the core side of the handshake is reset from the ring side's synchronized reset, released through a synchronizer in clk, so that it leaves reset only after the ring side has cleared its request at a ring_clk edge"
+reason = "the core side of the handshake is reset from the ring side's synchronized reset, released through a synchronizer in clk, so that it leaves reset only after the ring side has cleared its request at a ring_clk edge; the link's registers take the chain that asserts at a clk edge, and the other chain is unused"
