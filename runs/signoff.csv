@@ -96,6 +96,38 @@ sce_r16,setup_slack_ns,0.019554
 sce_r16,synth_cells,33332
 sce_r16,timed_endpoints,35164
 sce_r16,wire_length_um,543118
+sce_r17,bench_busy_from_ns,273118
+sce_r17,bench_busy_to_ns,307658
+sce_r17,bench_pair_cycles,4800
+sce_r17,cell_area_um2,6404.8
+sce_r17,core_area_um2,58320
+sce_r17,die_area_um2,59492.2
+sce_r17,excepted_endpoints,400
+sce_r17,exceptions,10
+sce_r17,hold_slack_ns,0.014073
+sce_r17,max_delays_ns,0.868
+sce_r17,period_ns,0.868
+sce_r17,power_mw,139.138
+sce_r17,setup_slack_ns,0.042139
+sce_r17,synth_cells,33671
+sce_r17,timed_endpoints,35176
+sce_r17,wire_length_um,547911
+sce_r18,bench_busy_from_ns,251528
+sce_r18,bench_busy_to_ns,283448
+sce_r18,bench_pair_cycles,4800
+sce_r18,cell_area_um2,6637.12
+sce_r18,core_area_um2,58320
+sce_r18,die_area_um2,59492.2
+sce_r18,excepted_endpoints,400
+sce_r18,exceptions,10
+sce_r18,hold_slack_ns,0.011981
+sce_r18,max_delays_ns,0.8
+sce_r18,period_ns,0.8
+sce_r18,power_mw,151.412
+sce_r18,setup_slack_ns,0.02169
+sce_r18,synth_cells,33239
+sce_r18,timed_endpoints,35176
+sce_r18,wire_length_um,551182
 sce_spare,bench_busy_from_ns,251528
 sce_spare,bench_busy_to_ns,283448
 sce_spare,bench_pair_cycles,4800
