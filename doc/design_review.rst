@@ -636,7 +636,7 @@ Faults of the frame control and the ring crossing
 
 Five faults of the 1.0 RTL, carried by every release up to 1.4, were found
 by running the block against its documents and by reading the ring
-crossing. They are mended in the RTL that releases 1.5 and 1.6 are built
+crossing. They are mended in the RTL that releases 1.5 and later are built
 from. The run ``rules`` of the testbench (*Scatter-correction engine: test
 plan*, Frame and reset rules) holds a case for each fault that a simulation
 can show, and fails on the RTL before the mends (R32).
@@ -737,3 +737,66 @@ can show, and fails on the RTL before the mends (R32).
      - The interface states the new boundary, and ``clear_counts`` sweeps
        it.
      - ``clear_counts``, ``resets``
+
+Resets that assert at a clock edge
+----------------------------------
+
+One more fault of the same kind as RF-2 shows once the skew between the
+loads of a reset net is modelled. Its cause was looked for in every domain,
+and the mend, in the RTL of releases 1.7 and 1.8, reaches the core and the
+ring side as well as the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RF-8
+     - serious
+     - ``link_state``, ``u_request_sync`` and ``core_in_reset`` took the
+       output of the link's reset synchronizer, which asserts at any moment,
+       each as its own synchronous reset, and ``acc_valid`` is decoded from
+       all three. With the reset reaching the last two 40 ps after the
+       first, a ring reset falling 10 to 30 ps before a ``clk`` edge while
+       the link acknowledged a ``REG_WRITE`` of ``SKIP`` raised ``acc_valid``
+       for one cycle, and the register file, which the ring reset does not
+       reset, executed the ``SKIP`` again (``SEQUENCE`` 0x0002_0002).
+     - Each reset synchronizer has a second chain, captured at once and
+       released at the same edge as the first, whose last flop has no
+       asynchronous clear. The link's registers take that chain, so an
+       assertion reaches all of them at the first ``clk`` edge after it.
+     - ``rules``, case ``ring_reset_split``, on a simulation copy with the
+       skew modelled (``tests/ring_reset_split.sh``); ``check-link-reset``
+   * - RF-9
+     - minor
+     - The core's registers and the ring side's took their synchronizers'
+       asynchronous outputs in the same way. A core reset split at an edge
+       could let a unit write a macro word from a mixed state, although the
+       macros keep their contents through a core reset. A ring reset split
+       could write the request fields from a mixed state, which every
+       request rewrites before it rises, so no wrong result followed there.
+     - The core's and the ring side's registers take the second chain too.
+       The first chain still closes the ports at once, feeds the link's
+       synchronizer and the link's sample of the core reset, and the ports
+       open once both chains have released.
+     - ``check-link-reset`` fails unless each chain's first stage reaches
+       only its second, the core reset's first chain only
+       ``u_ring.core_in_reset``, and the ring reset's only the link's
+       synchronizer; sign-off ``crossings``
+   * - RF-10
+     - note
+     - Registers now take a reset one clock edge after it asserts (two if
+       the second chain's flop resolves late), and leave it at the same edge
+       as before. The link's answers around a core reset do not move, since
+       its sample reads the first chain. A ring reset reaches the link one
+       ``clk`` edge later: the link takes no access after the second edge
+       (the third, with a late sample), and the register file executes two
+       cycles after it takes one, so an access cut by a ring reset takes
+       effect by the fifth ``clk`` edge, within the eight allowed.
+     - The specification and the interface say that the ports close at once
+       and the registers take the reset at the next edge.
+     - every bench run unchanged; the bound is read from the RTL

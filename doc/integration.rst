@@ -12,8 +12,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the closed routed database of each
-current release, into ``build/r15/views/`` for release 1.5 (1.152 GHz) and
-``build/r16/views/`` for release 1.6 (1.25 GHz):
+current release, into ``build/r17/views/`` for release 1.7 (1.152 GHz) and
+``build/r18/views/`` for release 1.8 (1.25 GHz):
 
 =================== =============================================================
 View                Contents
@@ -105,17 +105,19 @@ Clocks
 (100 MHz) the ring node. The two are asynchronous, and every crossing between
 them is synchronized inside the block. The port budgets count from the mean
 clock arrival at the block's registers, so the top must balance its clock
-tree to the block's insertion delay: in release 1.5, 312 ps for ``clk`` and
-97 ps for ``ring_clk`` at SS (186 and 57 ps at FF), from the ``clk`` and
-``ring_clk`` pins (R32). The Liberty models
+tree to the block's insertion delay: in release 1.7, 287 ps for ``clk`` and
+111 ps for ``ring_clk`` at SS (170 and 65 ps at FF), from the ``clk`` and
+``ring_clk`` pins (R33). The Liberty models
 include that latency in their arcs.
 
 Resets and software order
 -------------------------
 
 Both resets are active low, may be asserted at any time without a clock, and
-are released inside the block through two-flop synchronizers. Either may be
-used alone. A pulse of any width resets its whole domain, and the ring reset
+are released inside the block through two-flop synchronizers. The ports
+close as soon as a reset asserts, and the registers take it at the next
+clock edge of their domain, all at that edge. Either reset may be used
+alone. A pulse of any width resets its whole domain, and the ring reset
 also the core side of the ring crossing.
 
 ``rst_n`` resets the core: every register, the frame flow and ``CTRL``
@@ -123,8 +125,8 @@ also the core side of the ring crossing.
 the block treats every buffer as free. An access in flight is answered
 ABORTED, and one that arrives during the reset IN_RESET. After ``rst_n``:
 
-1. Read ``ID`` (0x5CE00008 with eight lanes, 0x5CE00108 in releases 1.4 and
-   1.6).
+1. Read ``ID`` (0x5CE00008 with eight lanes, 0x5CE00108 in releases 1.4, 1.6
+   and 1.8).
 2. Load or reload the kernels through the access window (macros 8 to 15, one
    32-bit write a word).
 3. Stop the correction pass DMA and restart it at a frame's first pixel,
@@ -184,17 +186,18 @@ placement: chains 0 to 6 hold the core flops, on ``clk``, and chain 7 the
 ring-domain flops, on ``ring_clk``. No chain mixes domains or ends on a
 synchronizer's first stage. Scan flops invert (ASAP7's scan flop has only
 QN), so a chain of an odd number of flops gives its input inverted. In
-release 1.5 chains 0 to 6 hold 1,047 to 1,050 flops and chain 7 holds 113
-(in 1.6, 1,047 to 1,049 and 113). ``make r15-own-checks`` (and
-``r16-own-checks``) flushes every chain in simulation of the routed netlist and prints each
+release 1.7 chains 0 to 6 hold 1,047 to 1,049 flops and chain 7 holds 114
+(in 1.8, 1,047 to 1,050 and 114). ``make r17-own-checks`` (and
+``r18-own-checks``) flushes every chain in simulation of the routed netlist and prints each
 chain's length and polarity. Shift runs both clocks
 at 100 MHz with ``scan_en`` = 1 and ``test_mode`` = 1; ``test_mode`` opens
-every clock gate and holds the macros' chip enables off. The six reset
-synchronizer flops are not on a chain. In functional mode both test inputs
+every clock gate and holds the macros' chip enables off. The seven reset
+synchronizer flops with an asynchronous clear are not on a chain, and the
+three that end the synchronizers' second chains are. In functional mode both test inputs
 must be tied low. The scan inputs have the least hold slack of the block at
-FF, with an external minimum delay of 0: +10.4 ps in release 1.5 from
-``scan_in[6]`` and +5.1 ps in 1.6 from ``scan_in[5]``, each to its chain's
-first flop (R32), so a scan input must change no earlier than the block's
+FF, with an external minimum delay of 0: +14.1 ps in release 1.7 from
+``scan_in[6]`` and +12.0 ps in 1.8 from ``scan_in[4]``, each to its chain's
+first flop (R33), so a scan input must change no earlier than the block's
 mean clock arrival.
 
 Figures that rest on abstract or typical views
@@ -215,41 +218,41 @@ these.
 The 1.25 GHz grade
 ------------------
 
-Release 1.6 is the 1.25 GHz grade, built for a core clock of 800 ps. It has
-the outline, keep-out, pins, supply straps and bump plan of release 1.5: its
+Release 1.8 is the 1.25 GHz grade, built for a core clock of 800 ps. It has
+the outline, keep-out, pins, supply straps and bump plan of release 1.7: its
 floorplan puts every pin where ``doc/pin_map.csv`` has it, and the pin map of
 its views equals that file, so the SoC can take either grade in the same
-slot. Its function is that of 1.5 with ``CLEAR_COUNTS`` and the revision in
+slot. Its function is that of 1.7 with ``CLEAR_COUNTS`` and the revision in
 ``ID``.
 
 What differs for the top:
 
 ======================================= ================== ==================
-Item                                    1.5 (1.152 GHz)    1.6 (1.25 GHz)
+Item                                    1.7 (1.152 GHz)    1.8 (1.25 GHz)
 ======================================= ================== ==================
 ``clk`` period                          868 ps             800 ps
 West inputs and ``west_ready``          304 ps             281 ps
 North inputs and ``north_ready``        434 ps             400 ps
 East outputs and ``east_ready``         347 ps             320 ps
 Other inputs and outputs                434 ps             400 ps
-``clk`` insertion delay, SS / FF        312 / 186 ps       295 / 173 ps
-``ring_clk`` insertion delay, SS / FF   97 / 57 ps         108 / 64 ps
-Power on the busy workload (TT)         138.9 mW           151.4 mW
-Static IR drop, worst rail              0.84%              0.93%
-Least FF hold slack                     +10.4 ps, scan in  +5.1 ps, scan in
-Spare cells                             none               1,491
+``clk`` insertion delay, SS / FF        287 / 170 ps       275 / 165 ps
+``ring_clk`` insertion delay, SS / FF   111 / 65 ps        106 / 63 ps
+Power on the busy workload (TT)         139.1 mW           151.4 mW
+Static IR drop, worst rail              0.88%              0.92%
+Least FF hold slack                     +14.1 ps, scan in  +12.0 ps, scan in
+Spare cells                             none               1,531
 ======================================= ================== ==================
 
 The external delays are the budgets that the block leaves to its
 neighbours: at 800 ps the front end, the DMA and depth unwrapping must deliver
 23, 34 and 27 ps sooner than at 1.152 GHz. The insertion delays of the two
-grades differ by 17 ps at SS, so a top that holds both grades in one slot must
-balance its tree to the grade it places. Figures are from R32.
+grades differ by 12 ps at SS, so a top that holds both grades in one slot must
+balance its tree to the grade it places. Figures are from R33.
 
 Spare cells and changes in metal only
 -------------------------------------
 
-Release 1.6 carries 1,491 spare cells in its base layers, placed by the spare
+Release 1.8 carries 1,531 spare cells in its base layers, placed by the spare
 stage of release 1.3 after detailed placement. ``make views`` puts them in
 the netlist of its views.
 
@@ -278,7 +281,7 @@ Kind        Cell                Note
 =========== =================== ===============================================
 flop        SDFHx1 (RVT)        on a leaf of the ungated ``clk`` tree, or on its
                                 island's ``clock_spare_buffer_N`` on such a leaf
-                                (33 to 57 ps later at SS); D, SI and SE tied
+                                (32 to 59 ps later at SS, R33); D, SI and SE tied
                                 low, QN open, no reset, not on a chain
 ringflop    SDFHx1 (RVT)        the same on ``ring_clk``
 nand2, nor2 NAND2x1, NOR2x1     LVT, like every gate below
@@ -299,7 +302,7 @@ Release 1.4 was made in metal only on the routed database of release 1.3,
 by ``flow/metal_eco.tcl`` from the edit list that ``scripts/metal_map.py``
 writes. Both stay in the tree, and their make rules (``make metal-eco``,
 ``METAL_EDITS=FILE``) are those of commit ``e58aaa1``; a change in metal on
-release 1.6 takes them back, pointed at 1.6's routed database. The edit list takes spares by name (``take_spare``, which
+release 1.8 takes them back, pointed at 1.8's routed database. The edit list takes spares by name (``take_spare``, which
 clears the spare's mark) and rewires pins (``connect_pin``, ``disconnect_pin``);
 it adds no cell. The stage routes again only the nets that the edits touched,
 with the signal layers of the block, and stops if any cell was added, removed,
@@ -313,15 +316,15 @@ Such a change may alter M1 (only where a new V1 via lands on a pin), V1 to
 V6 and M2 to M7. The base layers, V7, M8, V8 and M9 stay as they are. The
 sign-off configuration of the fix (``signoff/sce_metal.toml`` for 1.4) is
 that of the base release with the fix's design file and build folder, its
-resynthesized netlist as ``files.synth`` and this table (for a fix on 1.6):
+resynthesized netlist as ``files.synth`` and this table (for a fix on 1.8):
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/r16/6_final.def"
+   start = "build/r18/6_final.def"
    keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
    layers = ["V7", "M8", "V8", "M9"]
-   reason = "a change in metal only on the routed database of release 1.6"
+   reason = "a change in metal only on the routed database of release 1.8"
 
 ``clock_tree`` stays in the list because the spare flops already hang on the
 tree. A fix that uses a spare flop must also run the scan check and hold at
@@ -334,10 +337,11 @@ The clear command and the revision
 ----------------------------------
 
 Release 1.4 added two register changes to the 1.25 GHz grade, made in metal
-only on release 1.3 (R28). Release 1.6 keeps them; release 1.5 has neither:
+only on release 1.3 (R28). Releases 1.6 and 1.8 keep them; releases 1.5 and
+1.7 have neither:
 
 ======= ============ ======================================================
-Address Name         Releases 1.4 and 1.6
+Address Name         Releases 1.4, 1.6 and 1.8
 ======= ============ ======================================================
 0x0000  ID           bits 15..8 read the revision, 1 (0x5CE0_0108 with eight
                      lanes; the other releases read 0x5CE0_0008)
@@ -346,10 +350,10 @@ Address Name         Releases 1.4 and 1.6
                      (the other releases answer REFUSED)
 ======= ============ ======================================================
 
-After ``rst_n``, read ``ID`` first. Bits 15..8 at 1 mean release 1.4 or 1.6,
+After ``rst_n``, read ``ID`` first. Bits 15..8 at 1 mean release 1.4, 1.6 or 1.8,
 which can clear the two counts with a ``REG_WRITE`` of 0 to 0x0004 instead
-of a core reset. With 0 there, a ``REG_READ`` of 0x000C tells 1.1 to 1.3 and
-1.5 (OK) from 1.0 (BAD_ADDRESS). The clear takes effect at the edge at which every
+of a core reset. With 0 there, a ``REG_READ`` of 0x000C tells 1.1 to 1.3, 1.5
+and 1.7 (OK) from 1.0 (BAD_ADDRESS). The clear takes effect at the edge at which every
 ``COMMAND`` operation does, and an event at that same edge is lost
 (*Scatter-correction engine: interface*, Clearing the counts). Software that
 samples the counts and then clears them should read them in the access just
@@ -378,3 +382,15 @@ A ring reset pulse of any width now resets the crossing as a long one does,
 and an access that it cuts takes effect once or not at all by the eighth
 ``clk`` edge after ``ring_rst_n`` falls. Software cannot tell releases 1.5
 and 1.6 from 1.1 and 1.4 by their registers.
+
+Releases 1.7 and 1.8: resets at a clock edge
+--------------------------------------------
+
+Releases 1.7 and 1.8 are 1.5 and 1.6 with reset synchronizers of two chains
+(R33). The registers of each domain take a reset at the first clock edge
+after it asserts, all at that edge, while the ports still close at once and
+open at the same edge as before. A ring reset that falls just before a
+``clk`` edge can no longer make the link present a finished access again,
+so an access that a ring reset cuts takes effect once or not at all, by the
+eighth ``clk`` edge after ``ring_rst_n`` falls, wherever the fall lies. For
+software nothing else changes, and the registers read as in 1.5 and 1.6.

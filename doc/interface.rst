@@ -178,8 +178,8 @@ Op Name             Granted when
                     sequence number
 == ================ ========================================================
 
-Every operation takes effect at edge C. Releases 1.0 to 1.3 and 1.5 refuse
-operation 0 (REFUSED, no effect); releases 1.4 and 1.6 grant it as
+Every operation takes effect at edge C. Releases 1.0 to 1.3, 1.5 and 1.7 refuse
+operation 0 (REFUSED, no effect); releases 1.4, 1.6 and 1.8 grant it as
 ``CLEAR_COUNTS``. The rule for ``COMMIT_ESTIMATE`` keeps an estimate buffer
 for every accepted frame: the committed buffer takes a newer number than any
 frame that still waits for one, so without it both buffers could go to newer
@@ -224,8 +224,8 @@ alone leaves ``SAT_COUNT`` and the count in progress as they are. A granted
 count until the next frame with transfers publishes.
 A write to 0x000C and any register address above it is a BAD_ADDRESS.
 
-Clearing the counts (releases 1.4 and 1.6)
-------------------------------------------
+Clearing the counts (releases 1.4, 1.6 and 1.8)
+-----------------------------------------------
 
 ``CLEAR_COUNTS`` (a ``COMMAND`` write with bits 1..0 at 0) clears
 ``DROP_COUNT`` and ``ERROR_COUNT`` without a core reset; nothing else changes.
@@ -266,10 +266,13 @@ Releases and revision
 ---------------------
 
 ``ID`` bits 15..8 hold the revision of the register map and commands: 1 in
-releases 1.4 and 1.6, 0 in the others. With ``LANES`` = 8, releases 1.4 and
-1.6 read 0x5CE0_0108 and the others 0x5CE0_0008. Releases 1.5 and 1.6 follow
-the rules of the 1.1 and 1.4 functions, with the ``COMMAND`` rules above and
-the reset behaviour of the specification, and read the same ``ID``.
+releases 1.4, 1.6 and 1.8, 0 in the others. With ``LANES`` = 8, releases 1.4,
+1.6 and 1.8 read 0x5CE0_0108 and the others 0x5CE0_0008. Releases 1.5 and 1.6
+follow the rules of the 1.1 and 1.4 functions, with the ``COMMAND`` rules
+above and the reset behaviour of the specification, and read the same
+``ID``. Releases 1.7 and 1.8 are 1.5 and 1.6 with the reset synchronizers of
+the specification, whose registers take a reset at a clock edge, and read
+the same ``ID`` again.
 
 ======= ============ ============= ============== ========================
 Release ``ID`` 15..8 ``SAT_COUNT`` Operation 0    Clock
@@ -281,13 +284,15 @@ Release ``ID`` 15..8 ``SAT_COUNT`` Operation 0    Clock
 1.4     1            yes           CLEAR_COUNTS   1.25 GHz
 1.5     0            yes           REFUSED        1.152 GHz
 1.6     1            yes           CLEAR_COUNTS   1.25 GHz, spare cells
+1.7     0            yes           REFUSED        1.152 GHz
+1.8     1            yes           CLEAR_COUNTS   1.25 GHz, spare cells
 ======= ============ ============= ============== ========================
 
 Software tells the function apart with the core out of reset: a ``REG_READ``
-of ``ID`` with bits 15..8 at 1 is release 1.4 or 1.6. With 0 there, a
-``REG_READ`` of 0x000C is answered OK by releases 1.1 to 1.3 and 1.5 (one
-register map) and BAD_ADDRESS by 1.0. The registers show neither the grade's
-clock nor whether a release has the rules of 1.5 and 1.6.
+of ``ID`` with bits 15..8 at 1 is release 1.4, 1.6 or 1.8. With 0 there, a
+``REG_READ`` of 0x000C is answered OK by releases 1.1 to 1.3, 1.5 and 1.7
+(one register map) and BAD_ADDRESS by 1.0. The registers show neither the
+grade's clock nor whether a release has the rules of 1.5 and later.
 
 Access window
 -------------
@@ -356,7 +361,8 @@ in flight in the core                 completion is ignored
 ``ring_rst_n`` asserted while an      no response; the access takes effect
 access is in flight                   once or not at all, at the latest at
                                       the eighth ``clk`` edge after
-                                      ``ring_rst_n`` falls
+                                      ``ring_rst_n`` falls, wherever the
+                                      fall lies against a ``clk`` edge
 ``CTRL`` write in the middle of a     ENABLE acts at the next ``west_sof``
 frame                                 (one taken at edge C of the write or
                                       later sees the new ENABLE, one taken
@@ -391,9 +397,9 @@ apart
 row-sum window write carried out in   the write is done; binning uses the
 the cycle after a ``west_sof`` taken  row sums only from a bin's eighth
 at its edge C                         pixel on
-``CLEAR_COUNTS`` (1.4, 1.6) at the    the clear wins: the event is not
-edge at which a first-pass frame is   counted and the count reads 0; an
-discarded or found malformed          event one edge later counts 1
+``CLEAR_COUNTS`` (1.4, 1.6, 1.8) at   the clear wins: the event is not
+the edge at which a first-pass frame  counted and the count reads 0; an
+is discarded or found malformed       event one edge later counts 1
 ``CLEAR_COUNTS`` of a count held at   the count becomes 0 and counts again
 0xFFFF
 two ``CLEAR_COUNTS`` back to back     each is OK; each leaves both counts 0
@@ -409,7 +415,10 @@ Reset
 
 A reset pulse of any width, with or without its clock running, resets its
 whole domain, and a ring reset also the core side of the ring crossing.
-After either reset ends, the first cycle is usable: a west or north transfer
+The ports close as soon as the reset asserts, and the registers take it at
+the first clock edge after it (the second, if the synchronizer's sample
+resolves late), all at the same edge. After either reset ends, the first
+cycle is usable: a west or north transfer
 can be taken in the first ``clk`` cycle in which ``west_ready`` or
 ``north_ready`` is high, and a ring byte in the first ``ring_clk`` cycle after
 ``ring_rst_n`` has been released through the synchronizer. What a reset of

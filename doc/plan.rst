@@ -302,14 +302,20 @@ ring_clk    ring_clk 10 ns        10 ns         ring node, asynchronous
 =========== ======== ============ ============= =======================
 
 Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``), asserted
-asynchronously and released through a two-flop reset synchronizer. The other
-registers take a synchronous reset from that synchronizer, because ASAP7's
-scan flops have no asynchronous reset. Every clock gate is open while its
-domain is in reset, so that the reset reaches the registers behind it.
-``west_ready``, ``north_ready`` and ``east_valid`` are gated by the
-asynchronously asserted output of the core's reset synchronizer, and
-``ring_out_valid`` by the ring's, so no transfer completes at the edge where
-a reset takes hold.
+asynchronously and released through a reset synchronizer of two chains. Both
+chains capture the reset at once and release it after two clock edges. The
+first chain's flops are cleared asynchronously, so its output asserts at any
+moment. The second chain ends in a flop without an asynchronous clear, so
+its output asserts at the first clock edge after the reset (the second, if
+that flop resolves late). The other registers take a synchronous reset from
+the second chain, because ASAP7's scan flops have no asynchronous reset, and
+because a reset that changes only at a clock edge reaches every register of
+its domain at the same edge. Every clock gate is open while its domain is in
+reset, so that the reset reaches the registers behind it. ``west_ready``,
+``north_ready`` and ``east_valid`` are gated by both chains of the core's
+synchronizer, and ``ring_out_valid`` by both of the ring's: they close at
+once, so no transfer completes at the edge where a reset takes hold, and
+open when the registers leave reset.
 
 A core reset alone returns the frame flow to its start: every buffer is
 free, sequence numbers and counters are 0, ``CTRL`` and ``WALK_START`` are 0
@@ -318,17 +324,22 @@ keeps forwarding bytes and answers an access to this node with the status
 ``IN_RESET``. An access in flight in the core when ``rst_n`` is asserted is
 answered with ``ABORTED`` (its effect is unknown) and its late completion is
 ignored, because the core side of the crossing is reset with the ring, not
-with the core. That side takes the core reset, which asserts at any moment,
-through one ``clk`` flop of its own before any decision uses it, and holds a
-completed access for one cycle before it answers, so an access whose
-execution cycle the reset cuts is still answered ``ABORTED``.
+with the core. That side takes the core reset from the first chain, which
+asserts at any moment, through one ``clk`` flop of its own before any
+decision uses it. It sees the core reset one edge before the core's
+registers take it, and holds a completed access for one cycle before it
+answers, so an access whose execution cycle the reset cuts is still answered
+``ABORTED``.
 
 A ring reset alone clears the ring node and the core side of the crossing.
 The core keeps working. An access in flight is dropped without a response,
 and takes effect once or not at all, at the latest at the eighth ``clk`` edge
-after ``ring_rst_n`` falls. The core side leaves reset through a ``clk``
-reset synchronizer fed from the ring side's synchronized reset, so only after
-the ring side has cleared its request at a ``ring_clk`` edge.
+after ``ring_rst_n`` falls, wherever the fall lies against a ``clk`` edge.
+The core side's registers take their reset from the second chain of a
+``clk`` reset synchronizer, so all of them see the ring reset at the same
+edge. That synchronizer is fed from the first chain of the ring side's, so
+it captures the ring reset at once and leaves reset only after the ring
+side has cleared its request at a ``ring_clk`` edge.
 
 A reset pulse of any width, with or without its clock running, resets its
 whole domain, and a ring reset also the core side of the crossing.
@@ -465,7 +476,7 @@ over the 9.2 ms, so this grade clocks the core at 1.25 GHz (800 ps), where the
 limit takes 9.22 ms. It is built with ``LANES`` = 8, in the same outline,
 keep-out and pins as the 1.152 GHz grade, so that the SoC can place either
 grade in the same slot. It was first built as release 1.2 from the release
-1.1 function (with ``SAT_COUNT``); release 1.6 builds it from the 1.4
+1.1 function (with ``SAT_COUNT``); release 1.8 builds it from the 1.4
 function, with the spare cells of 1.3.
 
 Period, frame time and port budgets
@@ -724,8 +735,8 @@ channels) share a ``BUFx4`` of their own on the nearest leaf, beside its
 register, because a long leaf wire would break the 60 ps clock slew limit
 (R24 E). On the routed layout the 76 flops on leaves arrive within 3 ps of
 their leaf's registers, and the 84 behind the 43 island buffers 34 to 55 ps
-later at SS and 17 to 27 ps later at FF (R24 G; ``make r16-spare-clocks``
-measures them on 1.6). A
+later at SS and 17 to 27 ps later at FF (R24 G; ``make r18-spare-clocks``
+measures them on 1.8). A
 change that uses a spare flop needs no change of the clock network, but one
 behind a buffer captures and launches that much later.
 The kit's scan flops have no reset pin, so a spare flop takes a
@@ -847,5 +858,16 @@ change onto spares took five trials for a smaller one (R28). Both grades are
 therefore synthesized and laid out anew, which needs no mapping and leaves
 one netlist from one synthesis per release: release 1.5 from the 1.1
 function with the stages and settings of 1.0, and release 1.6 from the 1.4
+function with those of 1.3, spare stage included. Floorplan, macros, pins,
+grid and the derivations above hold unchanged for both.
+
+Releases 1.7 and 1.8
+~~~~~~~~~~~~~~~~~~~~
+
+The second chain of the reset synchronizers (Clocks, resets and modes)
+changes the reset net of almost every register and adds four flops, so an
+ECO would reconnect most of the block's reset tree. Releases 1.7 and 1.8 are
+therefore synthesized and laid out anew as 1.5 and 1.6 were: 1.7 from the
+1.1 function with the stages and settings of 1.0, and 1.8 from the 1.4
 function with those of 1.3, spare stage included. Floorplan, macros, pins,
 grid and the derivations above hold unchanged for both.

@@ -434,8 +434,8 @@ Frame and reset rules
 The run ``rules`` is a third patch on the 1.1 copy (``eco/rules_bench.patch``),
 applied after ``eco/bench.patch``, so the 1.4 copy carries it too. It was
 written from the interface and the specification by someone who did not write
-the mends, and it runs in the benches of releases 1.5 and 1.6. Its four cases
-run in turn, and ``+case=NAME`` runs one alone. Edge C is measured at the
+the mends, and it runs in the benches of releases 1.5 and later. Its five
+cases run in turn, and ``+case=NAME`` runs one alone. Edge C is measured at the
 start of the run with a read of ``CYCLE`` (four ``clk`` edges after the first
 edge that follows a request's last byte), and each trial places its event at
 a planned edge from C and checks that it was taken there.
@@ -472,6 +472,25 @@ a planned edge from C and checks that it was taken there.
      - A row-sum write of slice 1 at C, against a discarded ``west_sof``
        from C+6 down to C-10, and an accepted one at C, C+1 and C+2.
      - No assertion fails; both slices read back.
+   * - ring_reset_split
+     - ``ring_rst_n`` falling 20 ps before a ``clk`` edge and held for 30 ns,
+       at every edge from 4 before a ``SKIP``'s last byte until its response
+       has been leaving for a ``ring_clk`` cycle (C-8 to C+66 at 868 ps), each
+       after a fresh start and two discarded one-pixel frames.
+     - ``SEQUENCE`` reads 0x0000_0002 or 0x0001_0002 after each trial, and
+       both are seen across the sweep.
+
+In a two-state simulation every register takes a reset at an edge alike, so
+``ring_reset_split`` passes on any RTL by itself. ``tests/ring_reset_split.sh``
+runs it on a split model of both copies (``tests/split_model.py``), in which
+the link's reset reaches ``u_request_sync`` and ``core_in_reset`` 40 ps after
+it reaches ``link_state``. The model of the mended copies passes, since the
+link's reset then changes only just after a ``clk`` edge. The model of the
+copies with ``tests/split_faults.patch`` (the resets of releases 1.5 and 1.6)
+stops at the register file's assertion ``one_access_at_a_time``, and built
+without assertions it fails on ``SEQUENCE`` 0x0002_0002. The faults without
+the model pass. The other four cases fail on the RTL before the mends of
+releases 1.5 and 1.6 (``tests/rules_before_after.sh``).
 
 Release 1.2: the 1.25 GHz grade
 -------------------------------
@@ -540,15 +559,20 @@ Not covered
   engine finishes a frame, where the order is free.
 * A core reset asserted in the set-up or hold window of a ``clk`` edge while
   the link decides: a two-state simulation resolves every sample to one
-  value, so no run can show the split that the link's own sample of the core
-  reset prevents (RF-2 in the design review). The structure is checked on
-  the netlists instead (``check-link-reset``).
+  value, so no run shows the split that the link's own sample of the core
+  reset prevents (RF-2 in the design review). The same holds for the core's
+  and the ring side's registers (RF-9). The structure is checked on the
+  netlists instead (``check-link-reset``), and only the link's reset has a
+  split model (``ring_reset_split``).
 * The rules run at ``LANES`` = 4.
 * The bound of eight ``clk`` edges within which an access cut by a ring
-  reset takes effect: ``ring_reset_pulse`` checks once or not at all 40
-  cycles later, and the bound is read from the RTL (the link takes no access
-  after the first edge of the reset, and the register file executes two
-  cycles after taking one).
+  reset takes effect: ``ring_reset_pulse`` and ``ring_reset_split`` check
+  once or not at all some cycles later, and the bound is read from the RTL
+  (the link takes no access after the second edge of the reset, or the third
+  if the synchronizer's sample resolves late, and the register file executes
+  two cycles after taking one).
+* Responses that a ring reset cuts after they have started are dropped by
+  ``ring_reset_split`` without a check.
 * 65,536 or more first-pass frames ahead of the north order. The specification
   counts sequence numbers without limit, while ``SEQUENCE`` shows 16 bits, so
   what the block does when the two orders are 65,536 apart is left open.
