@@ -3,16 +3,21 @@ Releases
 
 The scatter-correction engine ``sce`` goes to chip integration as one flat
 ASAP7 block of 272.70 x 218.16 um, with ``LANES`` = 8 and 17 SRAM macros, in
-two speed grades: 1.152 GHz (releases 1.0, 1.1 and 1.5) and 1.25 GHz
-(releases 1.2, 1.3, 1.4 and 1.6), in the same outline and pins. Each release
+two speed grades: 1.152 GHz (releases 1.0, 1.1, 1.5 and 1.7) and 1.25 GHz
+(releases 1.2, 1.3, 1.4, 1.6 and 1.8), in the same outline and pins. Each release
 is named by the commit of its design and flow; the repository carries no
 tags. Later commits on ``main`` add only run records and documents unless a
-release below says otherwise. The current release of each grade is 1.5 and
-1.6.
+release below says otherwise. The current release of each grade is 1.7 and
+1.8.
 
 ============ ============ ===================================================
 Release      Commit       Contents
 ============ ============ ===================================================
+1.8          ``500abbf``  1.6 with reset synchronizers whose registers take a
+                          reset at a clock edge, laid out anew at 1.25 GHz
+                          with spare cells
+1.7          ``500abbf``  1.5 with the same synchronizers, laid out anew at
+                          1.152 GHz
 1.6          ``e826fb2``  the 1.4 function with the mends of the frame control
                           and the ring crossing, laid out anew at 1.25 GHz
                           with spare cells
@@ -30,10 +35,72 @@ Release      Commit       Contents
 ============ ============ ===================================================
 
 Releases 1.0 to 1.4 build at ``e58aaa1``, where ``make signoff`` rebuilt all
-five bit for bit and signed them off (R30, R31). The ECO of 1.1 and the
+five bit for bit and signed them off (R30, R31), and releases 1.5 and 1.6 at
+``e826fb2`` (``make r15-gds``, ``make r16-gds``), where they passed sign-off
+(R32). The ECO of 1.1 and the
 change in metal of 1.4 stay in the tree for that commit, outside the build
 and CI, and the ``make`` targets in the sections of releases 1.0 to 1.4 are
 those of that commit.
+
+Releases 1.7 and 1.8
+--------------------
+
+In releases 1.5 and 1.6 the registers of each domain took their reset from
+a synchronizer output that asserts at any moment, each register on its own.
+A reset that reached the loads of one net on both sides of a ``clk`` edge
+could make the link present a finished access again, so the register file
+executed it twice (RF-8 in the design review), and the core's and the ring
+side's registers could write logic that the reset does not clear (RF-9).
+Each synchronizer now has a second chain, captured at once and released at
+the same edge as the first, whose last flop has no asynchronous clear, and
+every register takes its reset from it. The ports still close at once, and
+release timing is unchanged (RF-10).
+
+Release 1.7 is 1.5 with the new synchronizers and release 1.8 is 1.6 with
+them, both synthesized and laid out anew with the stages of 1.5 and 1.6
+(*Scatter-correction engine: specification*, Releases 1.7 and 1.8), in the
+same outline, keep-out, pins, supply straps and bump plan. Their levels are
+``signoff/sce_r17.toml`` and ``signoff/sce_r18.toml``, with the locked targets
+of each grade. The run ``rules`` gains the case ``ring_reset_split``, which
+fails on a split model of the RTL of 1.5 and 1.6 and passes on that of 1.7
+and 1.8 (``tests/ring_reset_split.sh``), and the own check
+``check-link-reset`` now judges every asynchronous output of the reset
+synchronizers. Software sees no change; ``ID`` reads as in 1.5 and 1.6.
+Later commits than ``500abbf`` add run records and documents only.
+
+================ ================================================================
+Run              Result
+================ ================================================================
+R33              ``ring_reset_split`` fails on the split model of both copies
+                 before the mend (``SEQUENCE`` 0x0002_0002 at edge C) and passes
+                 after it; ``check-link-reset`` fails on the netlists of 1.5 and
+                 1.6 and passes on those of 1.7 and 1.8; SIGNOFF PASS with
+                 ``--record`` on both and with ``--release`` on both; every own
+                 check passed on both
+================ ================================================================
+
+================================ ================ ========================
+Figure (sign-off, R33)           1.7 (1.152 GHz)  1.8 (1.25 GHz)
+================================ ================ ========================
+Setup slack at SS / TT / FF      +42.1 / +155.9 / +21.7 / +146.4 / +196.9
+                                 +203.3 ps        ps
+Hold slack at SS / FF            +40.2 / +14.1 ps +29.6 / +12.0 ps
+Shift setup at SS                +575.4 ps        +573.5 ps
+Port skew                        15.8 ps          12.7 ps
+``clk`` insertion, SS / FF       287 / 170 ps     275 / 165 ps
+Synthesized cells                33,671           33,239
+Placed cells                     44,681           47,053 (1,531 spares)
+Utilization                      55.0%            55.4%
+Wire length                      547,911 um       551,182 um
+Power on the busy workload       139.1 mW         151.4 mW
+Static IR drop, worst rail       0.88%            0.92%
+================================ ================ ========================
+
+Against 1.5 and 1.6, setup slack at SS is 11.6 ps (1.7) and 2.1 ps (1.8)
+larger, hold slack at FF 3.7 and 6.9 ps larger, and the ``clk`` insertion
+25 and 20 ps shorter. The spare stage placed 40 cells more in 1.8 than in
+1.6 (1,531 against 1,491), in 88 islands, and 125 of 135 register buses find
+a complex spare for each bit (128 in 1.6).
 
 Releases 1.5 and 1.6
 --------------------
@@ -63,9 +130,9 @@ locked targets of each grade. The bench of both adds the run ``rules``
 (``eco/rules_bench.patch``), whose four cases fail on the RTL and on the
 final netlists before the mends. Software sees the new ``COMMAND`` rules and
 reset behaviour (*Scatter-correction engine: interface*, Registers, Where
-requests meet, Reset); ``ID`` reads as in 1.1 and 1.4. Later commits than
-``e826fb2`` add run records, documents, a test script and the own check
-``check-link-reset``, and change no layout.
+requests meet, Reset); ``ID`` reads as in 1.1 and 1.4. The commits after
+``e826fb2`` up to ``62c6464`` add run records, documents, a test script and
+the own check ``check-link-reset``, and change no layout.
 
 ================ ================================================================
 Run              Result

@@ -67,9 +67,14 @@ R31   views of 1.0 to 1.4, 49,043 (1.4)   n/a        n/a        n/a       n/a   
 R32   1.5 and 1.6 sign-off 44,956;        +30.5;     0          +10.4;    0        0;    31,847;      r32_mends.rst
       (PASS, both),        46,827         +19.6                 +5.1               0     32,042
       release bars
+R33   1.7 and 1.8 sign-off 44,681;        +42.1;     0          +14.1;    0        0;    31,839;      r33_reset_chains.rst
+      (PASS, both),        47,053         +21.7                 +12.0              0     32,071
+      release bars
 ===== ==================== ============== ========== ========== ========= ======== ===== ============ =========================
 
-R32 is releases 1.5 and 1.6, both grades laid out anew from the mended RTL.
+R33 is releases 1.7 and 1.8, both grades laid out anew from the RTL whose
+registers take each reset at a clock edge. R32 is releases 1.5 and 1.6, both
+grades laid out anew from the mended RTL.
 R28 to R30 are release 1.4, the change in metal on release 1.3; R29's
 figures for 1.0 and 1.2 are their layouts' figures from R27, since the
 DEFs are the same, and R30 signed those layouts off again. R16 to R18 are release 1.1, the saturation count made as an ECO on the routed
