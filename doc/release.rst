@@ -76,7 +76,10 @@ R33              ``ring_reset_split`` fails on the split model of both copies
                  after it; ``check-link-reset`` fails on the netlists of 1.5 and
                  1.6 and passes on those of 1.7 and 1.8; SIGNOFF PASS with
                  ``--record`` on both and with ``--release`` on both; every own
-                 check passed on both
+                 check passed on both; ``make signoff`` from a fresh clone of
+                 ``191502c``: both DEFs bit for bit (``e7b05d2f658a``,
+                 ``ecc87651a232``), own checks passed, SIGNOFF PASS on both
+                 against the record; CI passed in 9 min 56 s
 ================ ================================================================
 
 ================================ ================ ========================

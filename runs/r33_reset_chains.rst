@@ -173,6 +173,38 @@ The chains grew by three flops, the last flops of the second chains. ``make
 r18-spare-clocks``: 84 spare flops on leaves within 1.5 ps of their leaf's
 registers, and 78 behind island buffers 32.2 to 58.5 ps later at SS.
 
+make signoff and CI
+-------------------
+
+From a fresh clone of ``191502c`` (the release commit plus the record and
+documents), with ``build/`` linked to an empty folder::
+
+  make signoff
+
+It took 33 minutes and ended with exit 0: both layouts bit for bit those
+above, the own checks passed on both, and both sign-off runs, which compare
+the record, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sce_r17: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sce_r18: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   peak_used_gb 33.7
+   peak_sce_r17_gb 16.9
+   peak_sce_r18_gb 15.6
+   DEF build/r17/6_final.def sha256 e7b05d2f658a
+   DEF build/r18/6_final.def sha256 ecc87651a232
+
+The peak memory includes CI, which ran beside it for ten minutes. From
+another fresh clone of ``191502c`` with an empty ``HOME``, ``.ci/run``
+passed (exit 0) in 9 minutes 56 seconds: the model's 55 unit tests,
+sign-off ``lock,design,bench`` on the 1.0 RTL (its locked bench on the new
+RTL) and on 1.8, ``lock,design,bench,coverage,mutants`` on 1.7, both flows
+through placement with their checks, the link reset check passing on both
+placed layouts and failing on its bad input, the equivalence of 1.7's placed
+netlist with its RTL (EQUIVALENT), and the sixteen hand-made mutants of the
+clear command, all caught.
+
 Not done
 --------
 
